@@ -1,0 +1,653 @@
+=============================
+Porchlight-PFC specification
+=============================
+
+Porchlight-PFC is the policy flow cache of one ingress pipeline of the campus
+switch. It hashes two lookup streams into a 4,096-entry flow table held in four
+banks, answers every lookup with a verdict in order per stream, re-evaluates
+entries whose policy epoch is old against a 128 x 128 rule matrix, and carries
+the 512-bit descriptor bus from the parser to the traffic manager through two
+register stages. The chip has two of these blocks, one per pipeline, built from
+the same netlist.
+
+The block is implemented flat as one level, ``pfc``, with the top module
+``pfc_top``, in ASAP7 at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C. We keep it flat
+because about 50,000 cells and ten macros fit one OpenROAD run, and the widest
+span of the block, about 300 um, is crossed by a buffered wire well inside one
+cycle. A partition would add abstracts, budgets and a split of the IR limit
+with no timing benefit.
+
+What is seen at the ports and registers, the hash definitions, the entry
+layout and the outcome of requests that meet are given in the Porchlight-PFC
+interface document. This document gives the plan behind it: the pipeline,
+scheduling, sizes, clocking, floorplan, power and test.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Notes
+   * - ``NUM_BANKS``
+     - 4
+     - 3 to 6 are accepted after trial synthesis. At 3 banks the throughput
+       target becomes 1.5 lookups per cycle.
+   * - Bank queue depth, per port per bank
+     - 4
+     - From the cycle model
+   * - Reorder buffer, per port
+     - 32 slots
+     - From the cycle model (5-bit slot number)
+   * - Kept-word registers, per bank
+     - 4
+     -
+   * - Flow table
+     - 256 x ``NUM_BANKS`` buckets of 4 ways
+     - 4,096 entries at 4 banks
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Module
+     - Function
+     - Placement
+   * - ``pfc_lookup_in`` (x2)
+     - Two-entry input skid, ``lkpN_ready``
+     - Middle band, west
+   * - ``pfc_hash`` (x2)
+     - CRC-32C signature and CRC-32 index in two stages
+     - Middle band, west
+   * - ``pfc_dispatch``
+     - Bank queue push, reorder slot, stall of the hash stages
+     - Middle band, west
+   * - ``pfc_reorder`` (x2)
+     - Reorder buffer and result register
+     - Middle band, west
+   * - ``pfc_bank`` (x ``NUM_BANKS``)
+     - Port queues, arbiter, bucket locks, kept words, compare, way choice,
+       write-back, two memory ports
+     - Queues and arbiter in the middle band, memory ports and compare in the
+       bank channel
+   * - ``pfc_rule_matrix``
+     - Lookup copy of the matrix, its port arbiter, verdict select
+     - North matrix channel
+   * - ``pfc_fill``
+     - Fill port unit
+     - Middle band, east
+   * - ``pfc_walker``
+     - Epoch register, pending advance, sweep, walker copy, parity error
+       count
+     - Middle band, east, and south matrix channel
+   * - ``pfc_ring_node``, ``pfc_ring_regs``
+     - Ring node in ``ring_clk``, crossing, register map in ``clk``
+     - Middle band, east
+   * - ``pfc_tap``, ``pfc_bist``
+     - IEEE 1149.1 TAP, March C- engine and initialization
+     - Middle band, east
+   * - ``pfc_desc_stage`` (x2)
+     - One descriptor register stage, no reset
+     - Columns at the west and east edges
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``pfc_sram_256x128``,
+``pfc_sram_256x256``, ``pfc_clock_gate``, ``pfc_sync``, ``pfc_reset_sync``).
+``pfc_mem_port`` holds the SRAM input registers and the BIST mux ahead of them,
+so every macro input is driven straight from a flop.
+
+Lookup pipeline
+===============
+
+Edges are counted from the edge that accepts the lookup (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Hit or miss
+     - Stale hit
+   * - 0
+     - Input skid register
+     - Same
+   * - 1, 2
+     - Hash stage 1 (linear part of each key half) and stage 2 (sum and
+       constant)
+     - Same
+   * - 3
+     - Dispatch: bank queue entry written, reorder slot allocated
+     - Same
+   * - 4
+     - Bank grant. The SRAM input registers load, the bucket is locked and a
+       kept word is reserved.
+     - Same
+   * - 5
+     - The macros sample the read
+     - Same
+   * - 6
+     - Four-way compare, parity and epoch check straight from ``rd_out`` into
+       the bank result register
+     - Same, the result register holds the stale request
+   * - 7
+     - Reorder buffer
+     - Matrix input registers load
+   * - 8
+     - Result register
+     - The lookup copy samples, epoch captured
+   * - 9
+     -
+     - Verdict select register, write-back to the bank
+   * - 10
+     -
+     - Reorder buffer
+   * - 11
+     -
+     - Result register
+
+A hit or miss therefore leaves at 8 and a stale hit at 11, inside the
+requirement of 12 cycles without contention. No stage can be added to the
+stale path. The compare reads the macro output directly, because a read
+register behind the macro would put the stale hit at 12 and leave no margin.
+
+Scheduling
+==========
+
+Bank arbitration
+----------------
+
+The queues, arbiters and bucket locks of all banks sit together in the middle
+band, so both ports can push into one bank in the same cycle. Each bank
+receives only its granted access, about 90 bits, and returns a result of about
+50 bits. Per bank and per cycle one access is granted, in this order:
+
+1. a pending write-back: stale refresh first, then fill write, then walker
+   write,
+2. a walker read whose one-in-sixteen credit is due,
+3. a fill whose one-in-sixteen credit is due,
+4. the lookup queue heads, older dispatch first and port 0 on a tie,
+5. a fill,
+6. a walker read.
+
+These rules hold the design to the figures of the cycle model:
+
+- A write-back never waits. A stale refresh is granted in the cycle after its
+  verdict select, and at most one arrives per bank per cycle because the
+  matrix gives one verdict per cycle.
+- The credit counters count reads only. Each saturates at 15, and its class is
+  due at 15 when it has a request.
+- Every access locks its bucket from its grant. A current hit or a miss
+  releases the lock at its compare. A stale hit, fill or walker access releases
+  it at the grant of its write, because a grant in the next cycle reaches the
+  macro after that write.
+- A kept word is reserved at a lookup grant and freed at the compare, or for a
+  stale hit at the grant of its write-back. A lookup read is granted only while
+  a kept word is free, counting reservations. Fills and walker reads have their
+  own word storage.
+- Each port queue is a FIFO and only its head is a candidate. A head blocked by
+  a lock holds up only its own queue.
+- The ready flags of the queues and of the reorder buffers are flops loaded
+  from the next-state occupancy, so a slot freed at one edge can be used at
+  the next.
+
+Lookup matrix port
+------------------
+
+The lookup copy serves one read per cycle, in this order: a ring commit, a fill
+whose one-in-sixteen credit is due, stale requests (round robin over the banks,
+oldest first within a bank), any other fill, ring read-back. A ring commit and
+a read-back are done once per request. The verdict select register stamps the
+epoch of the matrix read, so an entry never holds a verdict older than its
+epoch.
+
+Fill unit
+---------
+
+The fill unit holds one fill. Its matrix read is granted only when the fill
+storage of the target bank is free, and it reserves that storage from the
+grant. The bank then reads the bucket, chooses the way and writes the entry as
+described in the interface document.
+
+Walker
+------
+
+The walker owns the epoch register and the pending advance. On each advance it
+starts a sweep of every bank at once. Each bank reads its buckets in order
+under the walker credit and idle cycles, and sends each entry that needs
+re-evaluation to the walker copy, which serves one entry per cycle across all
+banks. Words that changed are written back.
+
+Sizing and throughput
+=====================
+
+The cycle model (``model/cycle_model.py``) sizes the queues and reorder
+buffers on the sustained workload: both ports offered every cycle, uniform
+hashing, 10% stale hits and the walker sweeping all the time. The figures are
+the worst of three seeds over 20,000 measured cycles, from
+``model/results/cycle_model.txt``.
+
+.. list-table:: Sustained workload at the chosen size (queue 4, reorder buffer 32)
+   :header-rows: 1
+
+   * - Banks
+     - Lookups per 1,000 cycles
+     - Target
+     - p99 latency
+     - Sweep cycles
+   * - 3
+     - 1,934
+     - 1,500
+     - 24
+     - 3,798
+   * - 4
+     - 1,977
+     - 1,800
+     - 31
+     - 4,102
+   * - 5
+     - 1,982
+     - 1,800
+     - 33
+     - 5,126
+   * - 6
+     - 1,979
+     - 1,800
+     - 34
+     - 6,150
+
+A queue depth of 3 gives 1,945 and 2 gives 1,837 at 4 banks. A reorder buffer
+of 16 gives 1,963, of 12 1,934 and of 8 only 1,709. We keep 4 and 32 for the
+margin. With both ports offered every cycle the block runs saturated, so the
+mean latency (about 20 cycles) is set by the reorder buffer occupancy.
+
+Just after an advance with a warm table every hit is stale, and throughput
+falls to 935 lookups per 1,000 cycles at 4 banks, bound by the one read per
+cycle of the lookup copy. Fills still wait at most 15 matrix cycles. This is the
+expected behaviour for the short time until the sweep has refreshed the table.
+
+The measured figure on the RTL and on the final netlist comes from the
+testbench run ``+test=sustained``, which the sign-off limits hold to at least
+1,800.
+
+Sweep time
+----------
+
+A sweep reads 256 buckets per bank. With every entry valid and old, the walker
+copy must re-evaluate 1,024 entries per bank at one entry per cycle shared by
+all banks, 4,096 cycles at 4 banks. The walker credit allows one read in 16
+cycles per bank under full lookup load, 256 x 16 = 4,096 cycles, so the two
+limits are equal at 4 banks. The model gives 4,102 cycles (3.7 us). At 6 banks
+the matrix limit rises to 6,144 cycles. At 3 banks idle bank cycles bring the
+sweep below the credit limit, to 3,798 cycles. An advance that arrives during a sweep
+waits as pending, so a sweep always ends before the next epoch step.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Contents
+   * - ``clk``
+     - ``clk``
+     - 909 ps
+     - Everything except the ring node and the TAP
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 5 ns, asynchronous
+     - Ring node, ring side of its crossing
+   * - ``tck``
+     - ``tck``
+     - 20 ns, asynchronous
+     - TAP controller, instruction and data registers
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - 909 ps, 5 ns, 20 ns
+     - Test mode off
+   * - ``shift``
+     - All three at 10 ns
+     - Test mode on, ``scan_en`` = 1
+   * - ``capture``
+     - As ``func``
+     - Test mode on, ``scan_en`` = 0
+   * - ``bist``
+     - As ``func``
+     - Memory BIST running under the TAP
+
+Every mode closes at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. Every
+clock carries 30 ps of setup and 8 ps of hold uncertainty.
+
+Crossings
+---------
+
+- Ring commands cross from ``ring_clk`` to ``clk`` through one held register
+  and a four-phase request and acknowledge, with a ``pfc_sync`` on each side.
+  The held register is stable while the request is raised. Read data return in
+  a ``clk`` register that ``ring_clk`` reads after it has seen the acknowledge.
+- Initialization done and memory busy reach the ring node through
+  ``pfc_sync``.
+- The BIST start level from the TAP is synchronized into ``clk``. The result
+  (done, fail, map) is synchronized into ``tck`` bit by bit. The fail bits
+  settle during the closing clear pass, 256 cycles before ``done`` rises, so a
+  capture that shows ``done`` = 1 also shows the final map.
+- Test mode is static during test.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the port registers, and the
+registers on port paths are held within 30 ps of that mean. The inside share is
+the period less the outside budget and the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Side
+     - Outside
+     - Inside
+     - Inside path
+   * - Lookup inputs
+     - West
+     - 364 ps
+     - 515 ps
+     - Pin to the skid register, placed at the pins
+   * - Results and ``lkpN_ready``
+     - West
+     - 409 ps
+     - 470 ps
+     - Clock to output of the result register, to the pin
+   * - Descriptor in and out
+     - West, east
+     - 455 ps
+     - 424 ps
+     - Pin to stage 1, and stage 2 to pin
+   * - Descriptor stage 1 to stage 2
+     -
+     -
+     - 879 ps
+     - About 150 um of buffered M6 across the middle band
+   * - Fill
+     - East
+     - 500 ps
+     - 379 ps
+     - Pin to the fill unit, and ``fill_ready`` to pin
+   * - Ring
+     - East
+     - 2 ns
+     - 2.97 ns
+     - Pin to the node stage, and node stage to pin
+
+The tightest internal paths are the arbiter, which feeds SRAM input registers
+in a bank channel up to about 80 um away, and the compare, which reads
+``rd_out`` and writes the bank result register in the same channel. The SRAM
+clock pins are placed on a branch that arrives 20 to 50 ps before the
+registers around them. That keeps the macros' 50 ps input hold without chains
+of hold buffers and gives the read path the same amount.
+
+Clock tree
+----------
+
+The ``clk`` tree serves about 10,000 flops and the ten SRAM clock pins. It is
+built on M5 and above with non-default rules. The SRAM clock pins hang on their
+own branch, early by 20 to 50 ps. The ``ring_clk`` and ``tck`` trees are small
+and local to the east of the middle band. Lockup latches (``DLLx1``) are placed
+where a scan chain crosses from one clock to another.
+
+Floorplan
+=========
+
+Core and die
+------------
+
+.. list-table:: Area estimate
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - Standard cells, estimated (scan flops 0.36 um2, logic about 0.09 um2)
+     - 7,200 um2
+   * - 8 x ``fakeram_256x128`` at 16.72 x 84 um
+     - 11,236 um2
+   * - 2 x ``fakeram7_256x256`` at 33.25 x 84 um
+     - 5,586 um2
+   * - Total
+     - 24,022 um2
+
+At 52% utilization, counted as cells and macros over the core, the core needs
+24,022 / 0.52 = 46,196 um2. For a 2:1 outline with the long side north to south
+the width is the square root of 46,196 / 2, which is 152.0 um. Rounded up to
+the placement grid (0.054 um sites, 0.27 um rows) the core is 2,815 sites by
+1,126 rows, 152.01 um by 304.02 um, and its area is 46,214 um2 at 51.98%. The
+die adds a margin of 2.16 um on every side (40 sites, 8 rows) for pin access,
+so it is 156.33 um by 308.34 um. The outline is fixed again from the measured
+cell area at RTL freeze.
+
+Bands
+-----
+
+The block is three horizontal bands. The north band (84 um) holds banks 0 and
+1 and the lookup copy of the matrix. The south band (84 um) holds banks 2 and 3
+and the walker copy. The middle band, 304.02 - 2 x 84 = 136.02 um tall, holds
+all the logic and all the signal pins.
+
+Each bank's two macros face each other across a channel, with their pins
+toward the channel and their clock pins toward the middle band. The channel
+holds the SRAM input registers, the compare, the way choice and the four kept
+words, so the 1,024 bits of read data of the four banks never leave their
+channels. Each matrix has a channel on its pin side, toward bank 1 or bank 3.
+
+.. list-table:: Macro placement (core coordinates, lower left x, in um)
+   :header-rows: 1
+
+   * - North band (y = 220.02)
+     - South band (y = 0)
+     - x
+     - Orientation north, south
+   * - Bank 0 low
+     - Bank 2 low
+     - 0
+     - R180, MY
+   * - Bank 0 high
+     - Bank 2 high
+     - 32.72
+     - MX, R0
+   * - Bank 1 low
+     - Bank 3 low
+     - 57.32
+     - R180, MY
+   * - Bank 1 high
+     - Bank 3 high
+     - 90.04
+     - MX, R0
+   * - Lookup copy
+     - Walker copy
+     - 118.76
+     - MX, R0
+
+The macro pins are all on the west edge in R0, with the clock, address and
+enables at the north end. The orientations turn the pins toward each channel
+and the clock ends toward the middle band.
+
+.. list-table:: Widths across a band
+   :header-rows: 1
+
+   * - Item
+     - Width
+   * - Four bank macros, 4 x 16.72
+     - 66.88 um
+   * - Two bank channels, 2 x 16
+     - 32.00 um
+   * - Matrix channel
+     - 12.00 um
+   * - Matrix macro
+     - 33.25 um
+   * - Gap between bank 0 (2) and bank 1 (3)
+     - 7.88 um
+   * - Core width
+     - 152.01 um
+
+The macros are flush with the core edges, so no short rows are left beside
+them. The 7.88 um gap lies between two macro edges without pins and is a
+placement blockage, open to routing. Every macro has a 1.08 um halo (4 rows)
+in which no cell is placed.
+
+A bank channel holds about 280 SRAM input flops, 512 kept-word flops, about 260
+flops of fill and walker word storage and about 1,000 gates of compare and way
+choice, some 470 um2. Inside its halos the channel offers 13.84 x 84 =
+1,163 um2, so it is filled to about 40%, which leaves room for the 540 macro
+pins that it routes. A matrix channel holds about 270 input flops and the
+verdict select, some 125 um2 in 827 um2.
+
+Middle band
+-----------
+
+The middle band, 152.01 by 136.02 um, holds the remaining 5,100 um2 of cells
+at about 25%. The lookup ports, hash units, dispatcher, reorder buffers and
+result registers are on the west, next to their pins. The bank queues,
+arbiters and locks are in the centre, below and above the bank channels. The
+walker, fill unit, ring node, TAP and BIST engine are on the east. Descriptor
+stage 1 is a placed column at the west edge and stage 2 a column at the east
+edge, and the 512 wires between them run straight across on M6, which takes
+512 of the 2,125 M6 tracks of the band (24%).
+
+Pins
+----
+
+All signal pins sit on the west and east edges of the middle band, on the
+horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - Lookup 0 and 1 (660), results 0 and 1 (116), descriptor in (513),
+       ``clk``, ``rst_n``
+     - 1,291
+   * - East
+     - Descriptor out (513), fill (59), ring with ``ring_clk`` and
+       ``ring_rst_n`` (132), scan (33), TAP (5)
+     - 742
+
+The descriptor pins take M6 so that each bit runs straight across on its own
+track. On either edge, 513 pins at one per four M6 tracks (0.256 um) span
+131.3 um of the 136.02 um band. The other 778 west pins take M4 at one per
+three tracks (0.144 um) and span 112.0 um. Four tracks would need 149 um, more
+than the band. The 229 other east pins take M4 and are spread over the band.
+On the west, lookup 0 and result 0 are in the north half and lookup 1 and
+result 1 in the south half, with ``clk`` and ``rst_n`` at the centre.
+
+Routing layers
+--------------
+
+Signals use M2 to M7, with the clock tree on M5 and above. M1 and M2 carry the
+cell rails. M8 and M9 carry only power.
+
+Power
+=====
+
+Peak power is defined by the requirements: two lookups per cycle, a matrix
+read every cycle, the walker running and the descriptor bus toggling at 50%.
+For the IR analysis each 256x128 counts 4 mW and each 256x256 7 mW, each
+accessed every cycle, so the macros contribute 8 x 4 + 2 x 7 = 46 mW. The
+macros' Liberty already gives 3.1 mW each at 1.1 GHz, so the sign-off limits
+add 0.9 and 3.9 mW per macro to reach those figures. The testbench run
+``+test=peak`` produces the peak activity and is the sign-off power workload.
+The cell power is measured from that run at sign-off. It is not estimated
+here.
+
+Static drop scales with current, so 3% per rail at 1.25 times peak power is
+3 / 1.25 = 2.4% at peak, and that is the limit that we check. The block is
+flat and fed directly from the bumps above it, so the whole 2.4% is its own.
+
+The grid has M1 and M2 rails, sparse straps on M5 to M7 and a mesh on M8 and
+M9. M5 straps cross the macros and tap their M4 power stripes. The bumps are on
+a 50 um pitch in a VDD and VSS checkerboard, and each is modelled as feed
+points on the M9 straps under a 25 um pad. At least 3 x 6 bump sites fall on
+the die, half of them VDD.
+
+Cells are mapped to RVT and LVT. Timing repair may use SLVT for at most 25% of
+cells, which our own cell count checks after each run.
+
+Test
+====
+
+Scan
+----
+
+The design has full scan in 16 chains, balanced within ten flops and ordered by
+placement. Flops are swapped to their scan equivalents (``SDFH``) after the
+floorplan and stitched after global placement by our own scripts. Each chain
+keeps to one clock domain where it can, and a lockup latch is inserted where it
+crosses clocks. The TAP controller and instruction register stay off the
+chains, because they hold test mode. Stitching nets may take at most 3% of the
+routed wirelength. With about 10,000 flops a chain is about 625 flops long, a
+shift of about 6.3 us at 100 MHz. The chain lengths are measured after
+stitching and reported in the integration notes.
+
+Memory BIST
+-----------
+
+One March C- engine in ``clk`` drives all ten macros in parallel through one
+broadcast bus, and each macro has its own comparator and sticky fail bit. A
+March C- pass is 10 operations per address, 2,560 operations on 256 addresses.
+Nine backgrounds (solid and eight alternating) give 23,040 operations, and the
+closing clear adds 256, so a run takes 23,296 cycles plus two idle cycles per
+background and the start synchronizer, about 23,320 cycles or 21.2 us. The requirement is
+under 50,000. The count is measured in simulation of the routed netlist.
+
+After ``rst_n`` the same engine writes zeros to every address of every macro
+in parallel, 256 writes, and raises initialization done about 260 cycles after
+the release.
+
+Verification
+============
+
+- ``model/pfc_model.py`` is the reference model of the function: hashes,
+  entry format, hits, stale re-evaluation, fills, walker, epoch and ring
+  registers.
+- ``model/cycle_model.py`` models the scheduler cycle by cycle and gives the
+  sizing above.
+- Two Murphi models check the bank protocol at the smallest size at which
+  requests collide (1 bank, 2 buckets, 2 ports): the messages between lookup
+  ports, fill, walker, matrix port and bank, and the bank pipeline cycle by
+  cycle with its lock table and kept words. They check ownership, data, order
+  and deadlock. ``make model`` runs them outside CI.
+- The self-checking testbench ``tb/pfc_tb.sv`` is written from this
+  specification and the interface document. It predicts every result with its
+  own hash and flow table model and checks every output in every cycle in which
+  it is defined.
+- ``signoff`` checks the testbench on the RTL and the netlists, coverage,
+  mutants, equivalence, crossings, timing in every mode at both corners, the
+  layout, power and IR drop.
+
+Known limits
+============
+
+- The signature and index are unkeyed linear hashes. A sender that controls
+  about 48 key bits can build a key with another flow's bank, bucket and
+  signature and receive that flow's verdict. A keyed hash of 320 bits at two
+  lookups per cycle costs about 36,000 gates per port as a Toeplitz matrix,
+  which the cell budget cannot carry. A policy that must resist such a sender
+  needs a full-key check downstream.
+- Age is a replacement hint, not a use count, because a sweep also ages an
+  active flow that it reaches before its next lookup.
+- Matrix writes take effect at once, so fills and refreshes between the first
+  write and the advance can see part of the new policy.
+- Memory BIST needs an idle block and leaves the memories cleared.
