@@ -76,10 +76,11 @@ module pfc_bank #(
     KIND_WALK
   } access_kind_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     FILL_IDLE,
     FILL_WAIT,
     FILL_READ,
+    FILL_MERGE,
     FILL_WRITE
   } fill_state_t;
 
@@ -117,6 +118,7 @@ module pfc_bank #(
   logic                 walk_lock;
   logic [7:0]           walk_bucket;
   logic [63:0]          walk_entry  [4];
+  logic [3:0]           walk_bad;
   logic [LOCKS-1:0]     walk_match;
   logic [1:0]           walk_dirty;                 // low and high macro words changed
   logic                 walk_due;
@@ -126,6 +128,8 @@ module pfc_bank #(
   logic [8*LOCKS-1:0]   lock_bucket;
   logic [LOCKS-1:0]     lock_alloc;
   logic [7:0]           grant_bucket;
+  logic [31:0]          grant_candidate;            // port 0 head, port 1 head, fill, walker
+  logic [3:0]           grant_select;
 
   assign lock_valid = {walk_lock, fill_lock, kept_busy};
   assign lock_bucket = {walk_bucket, fill_bucket_q, kept_bucket[3], kept_bucket[2], kept_bucket[1], kept_bucket[0]};
@@ -158,52 +162,54 @@ module pfc_bank #(
     .DEPTH (QUEUE_DEPTH),
     .LOCKS (LOCKS)
   ) u_queue0 (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .push         (q0_push),
-    .push_slot    (q0_slot),
-    .push_bucket  (q0_bucket),
-    .push_sig     (q0_sig),
-    .push_ahead   (q0_ahead),
-    .pop          (grant_lookup0),
-    .other_pop    (grant_lookup1),
-    .lock_bucket  (lock_bucket),
-    .lock_alloc   (lock_alloc),
-    .grant_bucket (grant_bucket),
-    .ready        (q0_ready),
-    .count        (q0_count),
-    .head_valid   (q0_head_valid),
-    .head_slot    (q0_head_slot),
-    .head_bucket  (q0_head_bucket),
-    .head_sig     (q0_head_sig),
-    .head_match   (q0_head_match),
-    .head_older   (q0_head_older)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .push            (q0_push),
+    .push_slot       (q0_slot),
+    .push_bucket     (q0_bucket),
+    .push_sig        (q0_sig),
+    .push_ahead      (q0_ahead),
+    .pop             (grant_lookup0),
+    .other_pop       (grant_lookup1),
+    .lock_bucket     (lock_bucket),
+    .lock_alloc      (lock_alloc),
+    .grant_candidate (grant_candidate),
+    .grant_select    (grant_select),
+    .ready           (q0_ready),
+    .count           (q0_count),
+    .head_valid      (q0_head_valid),
+    .head_slot       (q0_head_slot),
+    .head_bucket     (q0_head_bucket),
+    .head_sig        (q0_head_sig),
+    .head_match      (q0_head_match),
+    .head_older      (q0_head_older)
   );
 
   pfc_bank_queue #(
     .DEPTH (QUEUE_DEPTH),
     .LOCKS (LOCKS)
   ) u_queue1 (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .push         (q1_push),
-    .push_slot    (q1_slot),
-    .push_bucket  (q1_bucket),
-    .push_sig     (q1_sig),
-    .push_ahead   (q1_ahead),
-    .pop          (grant_lookup1),
-    .other_pop    (grant_lookup0),
-    .lock_bucket  (lock_bucket),
-    .lock_alloc   (lock_alloc),
-    .grant_bucket (grant_bucket),
-    .ready        (q1_ready),
-    .count        (q1_count),
-    .head_valid   (q1_head_valid),
-    .head_slot    (q1_head_slot),
-    .head_bucket  (q1_head_bucket),
-    .head_sig     (q1_head_sig),
-    .head_match   (q1_head_match),
-    .head_older   (q1_head_older)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .push            (q1_push),
+    .push_slot       (q1_slot),
+    .push_bucket     (q1_bucket),
+    .push_sig        (q1_sig),
+    .push_ahead      (q1_ahead),
+    .pop             (grant_lookup1),
+    .other_pop       (grant_lookup0),
+    .lock_bucket     (lock_bucket),
+    .lock_alloc      (lock_alloc),
+    .grant_candidate (grant_candidate),
+    .grant_select    (grant_select),
+    .ready           (q1_ready),
+    .count           (q1_count),
+    .head_valid      (q1_head_valid),
+    .head_slot       (q1_head_slot),
+    .head_bucket     (q1_head_bucket),
+    .head_sig        (q1_head_sig),
+    .head_match      (q1_head_match),
+    .head_older      (q1_head_older)
   );
 
   // WRITE SELECT
@@ -221,6 +227,8 @@ module pfc_bank #(
   logic [45:0]      kept_flow;                      // signature and group pair
   logic [63:0]      kept_entry;
   logic [127:0]     kept_merged;
+  logic [63:0]      walk_clean [4];
+  logic [127:0]     walk_word;
 
   always_comb begin
     kept_old_word = '0;
@@ -240,6 +248,15 @@ module pfc_bank #(
   assign kept_entry = {kept_new_fields[12], 1'b1, 4'd0, kept_new_fields[11:0], kept_flow};
   assign kept_merged = kept_old_way[0] ? {kept_entry, kept_old_word[63:0]} : {kept_old_word[127:64], kept_entry};
 
+  // A walker entry read with bad parity is stored as read and written back as
+  // zero, which is an empty entry with even parity.
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      walk_clean[w] = walk_bad[w] ? 64'd0 : walk_entry[w];
+    end
+  end
+
+  assign walk_word = walk_dirty[0] ? {walk_clean[1], walk_clean[0]} : {walk_clean[3], walk_clean[2]};
   assign write_request = {walk_state == WALK_WRITE, fill_state == FILL_WRITE, kept_write};
   assign write_pick = write_request & (~write_request + 1'b1);
   assign write_any = |write_request;
@@ -264,7 +281,7 @@ module pfc_bank #(
     end
     if (write_pick[LOCK_WALK]) begin
       write_bucket = write_bucket | walk_bucket;
-      write_word = write_word | (walk_dirty[0] ? {walk_entry[1], walk_entry[0]} : {walk_entry[3], walk_entry[2]});
+      write_word = write_word | walk_word;
       write_high = write_high | !walk_dirty[0];
     end
   end
@@ -339,6 +356,11 @@ module pfc_bank #(
     end
   end
 
+  // The lock tables compare their buckets with every candidate ahead of the
+  // arbiter, so a grant only selects one of the results.
+  assign grant_candidate = {walk_bucket, fill_bucket_q, q1_head_bucket, q0_head_bucket};
+  assign grant_select = {grant_walk, grant_fill, grant_lookup1, grant_lookup0};
+
   // CREDITS
   logic [3:0] fill_credit;
   logic [3:0] walk_credit;
@@ -387,8 +409,10 @@ module pfc_bank #(
   access_kind_t p2_kind;
   logic         p2_port;
   logic [4:0]   p2_slot;
-  logic [31:0]  p2_sig;
+  logic [31:0]  p2_sig;                          // signature to compare, the fill's for a fill
+  logic         p2_sig_parity;
   logic [1:0]   p2_kept;
+  logic [31:0]  compare_sig;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -400,6 +424,8 @@ module pfc_bank #(
     end
   end
 
+  assign compare_sig = (p1_kind == KIND_FILL) ? fill_entry_q[31:0] : p1_sig;
+
   always_ff @(posedge clk) begin
     if (grant_fill) begin
       p1_kind <= KIND_FILL;
@@ -408,14 +434,15 @@ module pfc_bank #(
     end else begin
       p1_kind <= KIND_LOOKUP;
     end
-    p1_port <= grant_lookup1;
-    p1_slot <= grant_lookup1 ? q1_head_slot : q0_head_slot;
-    p1_sig <= grant_lookup1 ? q1_head_sig : q0_head_sig;
+    p1_port <= lookup_pick1;
+    p1_slot <= lookup_pick1 ? q1_head_slot : q0_head_slot;
+    p1_sig <= lookup_pick1 ? q1_head_sig : q0_head_sig;
     p1_kept <= kept_alloc;
     p2_kind <= p1_kind;
     p2_port <= p1_port;
     p2_slot <= p1_slot;
-    p2_sig <= p1_sig;
+    p2_sig <= compare_sig;
+    p2_sig_parity <= ^compare_sig;
     p2_kept <= p1_kept;
   end
 
@@ -468,14 +495,18 @@ module pfc_bank #(
   );
 
   // FOUR-WAY COMPARE
-  // Everything here works straight from the macro outputs.
+  // Only narrow registers load straight from the macro outputs: the bank result,
+  // the stale request, the kept-word release and the walker flags. Wide words
+  // are captured as read and sorted out one edge later.
   logic [63:0] entry [4];
-  logic [31:0] compare_sig;
+  logic [3:0]  lower_parity;
+  logic [3:0]  upper_parity;
   logic [3:0]  parity_good;
+  logic [3:0]  parity_bad;
   logic [3:0]  way_hit;
+  logic [3:0]  way_first;                         // lowest hitting way, one-hot
   logic [3:0]  way_free;
   logic [3:0]  way_old;
-  logic [1:0]  hit_way;
   logic        hit_any;
   logic        stale;
 
@@ -483,52 +514,53 @@ module pfc_bank #(
   assign entry[1] = rdata_lo[127:64];
   assign entry[2] = rdata_hi[63:0];
   assign entry[3] = rdata_hi[127:64];
-  assign compare_sig = (p2_kind == KIND_FILL) ? fill_entry_q[31:0] : p2_sig;
 
-  logic [3:0]  flow_parity;                       // parity of signature and group pair, per way
-
+  // A hit has the signature of p2_sig, whose parity is known a cycle early, so
+  // only the upper half of the entry is summed on the hit path.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      flow_parity[w] = ^entry[w][45:0];
-      parity_good[w] = !(flow_parity[w] ^ (^entry[w][63:46]));
-      way_hit[w] = entry[w][62] && parity_good[w] && (entry[w][31:0] == compare_sig);
+      lower_parity[w] = ^entry[w][31:0];
+      upper_parity[w] = ^entry[w][63:32];
+      parity_good[w] = (lower_parity[w] == upper_parity[w]);
+      way_hit[w] = entry[w][62] && (upper_parity[w] == p2_sig_parity) && (entry[w][31:0] == p2_sig);
       way_free[w] = !entry[w][62] || !parity_good[w];
       way_old[w] = (entry[w][57:50] != epoch);
     end
   end
 
-  always_comb begin
-    if (way_hit[0]) begin
-      hit_way = 2'd0;
-    end else if (way_hit[1]) begin
-      hit_way = 2'd1;
-    end else if (way_hit[2]) begin
-      hit_way = 2'd2;
-    end else begin
-      hit_way = 2'd3;
-    end
-  end
-
+  assign parity_bad = ~parity_good;
+  assign way_first[0] = way_hit[0];
+  assign way_first[1] = way_hit[1] && !way_hit[0];
+  assign way_first[2] = way_hit[2] && !(|way_hit[1:0]);
+  assign way_first[3] = way_hit[3] && !(|way_hit[2:0]);
   assign hit_any = |way_hit;
-  assign stale = hit_any && way_old[hit_way];
+  assign stale = |(way_first & way_old);
 
   logic         compare_lookup;
   logic         compare_fill;
   logic         compare_walk;
   logic         stale_push;
-  logic [3:0]   hit_verdict;
+  logic [3:0]   hit_verdict;                      // zero on a miss
   logic [6:0]   hit_src;
   logic [6:0]   hit_dst;
-  logic [127:0] hit_half;
 
   assign compare_lookup = p2_valid && (p2_kind == KIND_LOOKUP);
   assign compare_fill = p2_valid && (p2_kind == KIND_FILL);
   assign compare_walk = p2_valid && (p2_kind == KIND_WALK);
   assign stale_push = compare_lookup && stale;
-  assign hit_verdict = entry[hit_way][49:46];
-  assign hit_src = entry[hit_way][38:32];
-  assign hit_dst = entry[hit_way][45:39];
-  assign hit_half = hit_way[1] ? rdata_hi : rdata_lo;
+
+  always_comb begin
+    hit_verdict = '0;
+    hit_src = '0;
+    hit_dst = '0;
+    for (int w = 0; w < 4; w++) begin
+      if (way_first[w]) begin
+        hit_verdict = hit_verdict | entry[w][49:46];
+        hit_src = hit_src | entry[w][38:32];
+        hit_dst = hit_dst | entry[w][45:39];
+      end
+    end
+  end
 
   // BANK RESULT REGISTER
   always_ff @(posedge clk) begin
@@ -544,21 +576,68 @@ module pfc_bank #(
       bres_port <= p2_port;
       bres_slot <= p2_slot;
       bres_hit <= hit_any;
-      bres_verdict <= hit_any ? hit_verdict : 4'd0;
+      bres_verdict <= hit_verdict;
     end
   end
+
+  // READ CAPTURE
+  // Every lookup and fill read is captured whole with its compare flags, and the
+  // kept word, the fill way and the fill word are built from these registers at
+  // the following edge.
+  logic         capture_load;
+  logic         capture_clock;
+  logic [127:0] read_lo;
+  logic [127:0] read_hi;
+  logic [63:0]  read_entry [4];
+  logic [3:0]   read_first;
+  logic [3:0]   read_free;
+  logic [1:0]   read_way;
+  logic         keep_load;                        // the captured read is a stale hit
+  logic [1:0]   keep_kept;
+
+  assign capture_load = p2_valid && (p2_kind != KIND_WALK);
+
+  pfc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_load),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    read_lo <= rdata_lo;
+    read_hi <= rdata_hi;
+    read_first <= way_first;
+    read_free <= way_free;
+    keep_kept <= p2_kept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      keep_load <= 1'b0;
+    end else begin
+      keep_load <= stale_push;
+    end
+  end
+
+  assign read_entry[0] = read_lo[63:0];
+  assign read_entry[1] = read_lo[127:64];
+  assign read_entry[2] = read_hi[63:0];
+  assign read_entry[3] = read_hi[127:64];
+  assign read_way = {read_first[3] | read_first[2], read_first[3] | read_first[1]};
 
   // KEPT WORDS
   // A write-back records the new verdict, epoch and parity, and the refreshed
   // entry is built into the word on its way to the SRAM. The parity of the
-  // unchanged fields is kept from the compare, so neither the write-back nor
-  // the write data path carries a wide XOR tree.
-  // Every lookup compare loads its kept word, stale or not, to keep the late
-  // stale decision off the clock gate enable. A word that is not stale is
-  // released at the same edge and never read.
+  // unchanged fields is kept with the word, so neither the write-back nor the
+  // write data path carries a wide XOR tree.
+  // A current hit or a miss frees its kept word straight from the compare,
+  // because the lock rules release it at that edge.
   logic merge_parity;
+  logic keep_parity;
 
   assign merge_parity = kept_flow_parity[wb_kept] ^ (^{1'b1, wb_epoch, wb_verdict});
+  assign keep_parity = ^read_entry[read_way][45:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -589,7 +668,7 @@ module pfc_bank #(
     logic [1:0]   stored_way;
     logic         stored_parity;
 
-    assign load = compare_lookup && (p2_kept == 2'(k));
+    assign load = keep_load && (keep_kept == 2'(k));
 
     pfc_clock_gate u_word_gate (
       .clk         (clk),
@@ -599,9 +678,9 @@ module pfc_bank #(
     );
 
     always_ff @(posedge word_clock) begin
-      stored <= hit_half;
-      stored_way <= hit_way;
-      stored_parity <= flow_parity[hit_way];
+      stored <= read_way[1] ? read_hi : read_lo;
+      stored_way <= read_way;
+      stored_parity <= keep_parity;
     end
 
     assign kept_word[k] = stored;
@@ -679,32 +758,32 @@ module pfc_bank #(
   logic [127:0] fill_merged;
 
   always_comb begin
-    if (way_free[0]) begin
+    if (read_free[0]) begin
       free_way = 2'd0;
-    end else if (way_free[1]) begin
+    end else if (read_free[1]) begin
       free_way = 2'd1;
-    end else if (way_free[2]) begin
+    end else if (read_free[2]) begin
       free_way = 2'd2;
     end else begin
       free_way = 2'd3;
     end
   end
 
-  assign older_low = (entry[1][61:58] > entry[0][61:58]) ? 2'd1 : 2'd0;
-  assign older_high = (entry[3][61:58] > entry[2][61:58]) ? 2'd3 : 2'd2;
-  assign oldest_way = (entry[older_high][61:58] > entry[older_low][61:58]) ? older_high : older_low;
+  assign older_low = (read_entry[1][61:58] > read_entry[0][61:58]) ? 2'd1 : 2'd0;
+  assign older_high = (read_entry[3][61:58] > read_entry[2][61:58]) ? 2'd3 : 2'd2;
+  assign oldest_way = (read_entry[older_high][61:58] > read_entry[older_low][61:58]) ? older_high : older_low;
 
   always_comb begin
-    if (hit_any) begin
-      fill_way = hit_way;
-    end else if (|way_free) begin
+    if (|read_first) begin
+      fill_way = read_way;
+    end else if (|read_free) begin
       fill_way = free_way;
     end else begin
       fill_way = oldest_way;
     end
   end
 
-  assign fill_half = fill_way[1] ? rdata_hi : rdata_lo;
+  assign fill_half = fill_way[1] ? read_hi : read_lo;
   assign fill_merged = fill_way[0] ? {fill_entry_q, fill_half[63:0]} : {fill_half[127:64], fill_entry_q};
 
   // FILL STORAGE
@@ -720,13 +799,14 @@ module pfc_bank #(
   pfc_bank_lock_match #(
     .LOCKS (LOCKS)
   ) u_fill_match (
-    .bucket       (fill_bucket_next),
-    .load         (fill_accept),
-    .match_q      (fill_match),
-    .lock_bucket  (lock_bucket),
-    .lock_alloc   (lock_alloc),
-    .grant_bucket (grant_bucket),
-    .match_next   (fill_match_next)
+    .bucket          (fill_bucket_next),
+    .load            (fill_accept),
+    .match_q         (fill_match),
+    .lock_bucket     (lock_bucket),
+    .lock_alloc      (lock_alloc),
+    .grant_candidate (grant_candidate),
+    .grant_select    (grant_select),
+    .match_next      (fill_match_next)
   );
 
   always_ff @(posedge clk) begin
@@ -752,8 +832,11 @@ module pfc_bank #(
         end
         FILL_READ: begin
           if (compare_fill) begin
-            fill_state <= FILL_WRITE;
+            fill_state <= FILL_MERGE;
           end
+        end
+        FILL_MERGE: begin
+          fill_state <= FILL_WRITE;
         end
         default: begin
           if (fill_write_done) begin
@@ -768,6 +851,9 @@ module pfc_bank #(
 
   logic fill_entry_clock;
   logic fill_word_clock;
+  logic fill_word_load;
+
+  assign fill_word_load = (fill_state == FILL_MERGE);
 
   pfc_clock_gate u_fill_entry_gate (
     .clk         (clk),
@@ -778,7 +864,7 @@ module pfc_bank #(
 
   pfc_clock_gate u_fill_word_gate (
     .clk         (clk),
-    .enable      (compare_fill),
+    .enable      (fill_word_load),
     .test_enable (test_enable),
     .gated_clk   (fill_word_clock)
   );
@@ -794,13 +880,9 @@ module pfc_bank #(
   end
 
   // WALKER STORAGE
-  // Entries with bad parity are cleared to zero at the compare, which is a
-  // valid empty entry with even parity.
   logic [3:0]       walk_pending;               // refresh not yet requested
   logic [3:0]       walk_waiting;               // refresh requested, result not back
-  logic [3:0]       walk_bad;
   logic [3:0]       walk_refresh;
-  logic [63:0]      walk_cleaned [4];
   logic [1:0]       walk_next_way;
   logic             wreq_load;
   logic             walk_write_done;
@@ -811,9 +893,7 @@ module pfc_bank #(
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      walk_bad[w] = !parity_good[w];
       walk_refresh[w] = entry[w][62] && parity_good[w] && way_old[w];
-      walk_cleaned[w] = walk_bad[w] ? 64'd0 : entry[w];
     end
   end
 
@@ -847,13 +927,14 @@ module pfc_bank #(
   pfc_bank_lock_match #(
     .LOCKS (LOCKS)
   ) u_walk_match (
-    .bucket       (walk_bucket_next),
-    .load         (walk_bucket_load),
-    .match_q      (walk_match),
-    .lock_bucket  (lock_bucket),
-    .lock_alloc   (lock_alloc),
-    .grant_bucket (grant_bucket),
-    .match_next   (walk_match_next)
+    .bucket          (walk_bucket_next),
+    .load            (walk_bucket_load),
+    .match_q         (walk_match),
+    .lock_bucket     (lock_bucket),
+    .lock_alloc      (lock_alloc),
+    .grant_candidate (grant_candidate),
+    .grant_select    (grant_select),
+    .match_next      (walk_match_next)
   );
 
   always_ff @(posedge clk) begin
@@ -865,13 +946,14 @@ module pfc_bank #(
       walk_match <= '0;
       walk_pending <= '0;
       walk_waiting <= '0;
+      walk_bad <= '0;
       walk_dirty <= '0;
       wreq_valid <= 1'b0;
       walk_parity <= '0;
     end else begin
       walk_bucket <= walk_bucket_next;
       walk_match <= walk_match_next;
-      walk_parity <= compare_walk ? 3'(walk_bad[0]) + 3'(walk_bad[1]) + 3'(walk_bad[2]) + 3'(walk_bad[3]) : 3'd0;
+      walk_parity <= compare_walk ? 3'(parity_bad[0]) + 3'(parity_bad[1]) + 3'(parity_bad[2]) + 3'(parity_bad[3]) : 3'd0;
 
       if (sweep_start) begin
         walk_state <= WALK_WAIT;
@@ -910,7 +992,8 @@ module pfc_bank #(
 
       if (compare_walk) begin
         walk_pending <= walk_refresh;
-        walk_dirty <= {walk_bad[3] | walk_bad[2], walk_bad[1] | walk_bad[0]};
+        walk_bad <= parity_bad;
+        walk_dirty <= {parity_bad[3] | parity_bad[2], parity_bad[1] | parity_bad[0]};
       end else begin
         if (wreq_load) begin
           walk_pending[walk_next_way] <= 1'b0;
@@ -969,7 +1052,7 @@ module pfc_bank #(
     logic [63:0] stored;
 
     always_ff @(posedge entry_clock) begin
-      stored <= compare_walk ? walk_cleaned[w] : walk_refreshed;
+      stored <= compare_walk ? entry[w] : walk_refreshed;
     end
 
     assign walk_entry[w] = stored;

@@ -7,16 +7,27 @@ module pfc_bank_lock_match #(
   input  logic [LOCKS-1:0]   match_q,
   input  logic [8*LOCKS-1:0] lock_bucket,
   input  logic [LOCKS-1:0]   lock_alloc,
-  input  logic [7:0]         grant_bucket,
+  input  logic [31:0]        grant_candidate,  // port 0 head, port 1 head, fill, walker
+  input  logic [3:0]         grant_select,     // one-hot, the granted candidate
   output logic [LOCKS-1:0]   match_next
 );
 
-  // A slot allocated at this edge takes the granted bucket, so the candidate
-  // compares against that instead of the slot's old contents.
-  logic granted_equal;
+  // CANDIDATE COMPARE
+  // A slot allocated at this edge takes the granted bucket. The bucket is
+  // compared with all four candidates while the arbiter decides, so the grant
+  // only picks one of the results.
+  logic [3:0] candidate_equal;
+  logic       granted_equal;
 
-  assign granted_equal = (bucket == grant_bucket);
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      candidate_equal[c] = (bucket == grant_candidate[8*c +: 8]);
+    end
+  end
 
+  assign granted_equal = |(candidate_equal & grant_select);
+
+  // NEXT MATCH
   always_comb begin
     for (int l = 0; l < LOCKS; l++) begin
       if (lock_alloc[l]) begin

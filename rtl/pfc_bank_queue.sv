@@ -1,4 +1,4 @@
-// Lookup queue of one port at one bank, oldest entry in position 0.
+// Lookup queue of one port at one bank, kept as a ring of entries.
 module pfc_bank_queue #(
   parameter int DEPTH = 4,
   parameter int LOCKS = 6,
@@ -15,7 +15,8 @@ module pfc_bank_queue #(
   input  logic                  other_pop,
   input  logic [8*LOCKS-1:0]    lock_bucket,
   input  logic [LOCKS-1:0]      lock_alloc,
-  input  logic [7:0]            grant_bucket,
+  input  logic [31:0]           grant_candidate,
+  input  logic [3:0]            grant_select,
   output logic                  ready,
   output logic [COUNT_BITS-1:0] count,
   output logic                  head_valid,
@@ -26,12 +27,18 @@ module pfc_bank_queue #(
   output logic                  head_older
 );
 
+  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
   // ENTRIES
+  // Entries stay where they were written and only the pointers move, so the
+  // late pop reaches a few flops instead of every entry.
   logic [4:0]            slot   [DEPTH];
   logic [7:0]            bucket [DEPTH];
   logic [31:0]           sig    [DEPTH];
   logic [LOCKS-1:0]      match  [DEPTH];
   logic [COUNT_BITS-1:0] ahead  [DEPTH];
+  logic [POINTER_BITS-1:0] head;
+  logic [POINTER_BITS-1:0] tail;
 
   // LOCK HITS
   logic [LOCKS-1:0] match_updated [DEPTH];
@@ -41,26 +48,28 @@ module pfc_bank_queue #(
     pfc_bank_lock_match #(
       .LOCKS (LOCKS)
     ) u_match (
-      .bucket       (bucket[e]),
-      .load         (1'b0),
-      .match_q      (match[e]),
-      .lock_bucket  (lock_bucket),
-      .lock_alloc   (lock_alloc),
-      .grant_bucket (grant_bucket),
-      .match_next   (match_updated[e])
+      .bucket          (bucket[e]),
+      .load            (1'b0),
+      .match_q         (match[e]),
+      .lock_bucket     (lock_bucket),
+      .lock_alloc      (lock_alloc),
+      .grant_candidate (grant_candidate),
+      .grant_select    (grant_select),
+      .match_next      (match_updated[e])
     );
   end
 
   pfc_bank_lock_match #(
     .LOCKS (LOCKS)
   ) u_push_match (
-    .bucket       (push_bucket),
-    .load         (1'b1),
-    .match_q      ('0),
-    .lock_bucket  (lock_bucket),
-    .lock_alloc   (lock_alloc),
-    .grant_bucket (grant_bucket),
-    .match_next   (push_match)
+    .bucket          (push_bucket),
+    .load            (1'b1),
+    .match_q         ('0),
+    .lock_bucket     (lock_bucket),
+    .lock_alloc      (lock_alloc),
+    .grant_candidate (grant_candidate),
+    .grant_select    (grant_select),
+    .match_next      (push_match)
   );
 
   // OLDER ENTRIES OF THE OTHER QUEUE
@@ -76,45 +85,55 @@ module pfc_bank_queue #(
     end
   end
 
-  // SHIFT AND INSERT
-  logic [COUNT_BITS-1:0] count_next;
-  logic [COUNT_BITS-1:0] insert_position;
+  // POINTERS
+  logic [COUNT_BITS-1:0]   count_next;
+  logic [POINTER_BITS-1:0] head_next;
+  logic [POINTER_BITS-1:0] tail_next;
 
   assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
-  assign insert_position = count - COUNT_BITS'(pop);
+  assign head_next = (head == POINTER_BITS'(DEPTH - 1)) ? '0 : head + 1'b1;
+  assign tail_next = (tail == POINTER_BITS'(DEPTH - 1)) ? '0 : tail + 1'b1;
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      ready <= 1'b0;
+      head <= '0;
+      tail <= '0;
+    end else begin
+      count <= count_next;
+      ready <= (count_next < COUNT_BITS'(DEPTH));
+      if (pop) begin
+        head <= head_next;
+      end
+      if (push) begin
+        tail <= tail_next;
+      end
+    end
+  end
+
+  // WRITE AND UPDATE
+  always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (push && insert_position == COUNT_BITS'(e)) begin
+      if (push && tail == POINTER_BITS'(e)) begin
         slot[e] <= push_slot;
         bucket[e] <= push_bucket;
         sig[e] <= push_sig;
-      end else if (pop && e < DEPTH - 1) begin
-        slot[e] <= slot[e + 1];
-        bucket[e] <= bucket[e + 1];
-        sig[e] <= sig[e + 1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
-      ready <= 1'b0;
       for (int e = 0; e < DEPTH; e++) begin
         match[e] <= '0;
         ahead[e] <= '0;
       end
     end else begin
-      count <= count_next;
-      ready <= (count_next < COUNT_BITS'(DEPTH));
       for (int e = 0; e < DEPTH; e++) begin
-        if (push && insert_position == COUNT_BITS'(e)) begin
+        if (push && tail == POINTER_BITS'(e)) begin
           match[e] <= push_match;
           ahead[e] <= push_ahead;
-        end else if (pop && e < DEPTH - 1) begin
-          match[e] <= match_updated[e + 1];
-          ahead[e] <= ahead_updated[e + 1];
         end else begin
           match[e] <= match_updated[e];
           ahead[e] <= ahead_updated[e];
@@ -125,10 +144,10 @@ module pfc_bank_queue #(
 
   // HEAD
   assign head_valid = (count != '0);
-  assign head_slot = slot[0];
-  assign head_bucket = bucket[0];
-  assign head_sig = sig[0];
-  assign head_match = match[0];
-  assign head_older = (ahead[0] == '0);
+  assign head_slot = slot[head];
+  assign head_bucket = bucket[head];
+  assign head_sig = sig[head];
+  assign head_match = match[head];
+  assign head_older = (ahead[head] == '0);
 
 endmodule

@@ -109,7 +109,8 @@ module pfc_bist #(
   end
 
   // SEQUENCER
-  logic finish;   // last write of a clear pass is on its way to the bus
+  logic last_write;   // last write of a clear pass is on its way to the bus
+  logic finish;       // that write is in the port copies
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,6 +120,7 @@ module pfc_bist #(
       address <= '0;
       second <= 1'b0;
       ran_march <= 1'b0;
+      last_write <= 1'b0;
       finish <= 1'b0;
     end else if (start_edge) begin
       phase <= MARCH;
@@ -127,16 +129,18 @@ module pfc_bist #(
       address <= '0;
       second <= 1'b0;
       ran_march <= 1'b1;
+      last_write <= 1'b0;
       finish <= 1'b0;
     end else begin
-      finish <= 1'b0;
+      last_write <= 1'b0;
+      finish <= last_write;
 
       case (phase)
         INIT, CLEAR: begin
           address <= address + 8'd1;
           if (last_address) begin
             phase <= IDLE;
-            finish <= 1'b1;
+            last_write <= 1'b1;
           end
         end
 
@@ -181,9 +185,11 @@ module pfc_bist #(
   end
 
   // BUS REGISTERS
-  // A check is placed three cycles after the read leaves the sequencer, when its data
-  // is on rdata. Reads and checks always coincide on the bus, so the check may own
-  // bist_invert in that cycle without corrupting a write.
+  // A check goes on the bus two edges after its read. Every port copies the bus one edge
+  // later, so its copy of the check meets the read data on rdata. Reads and checks always
+  // coincide on the bus, so the check may own bist_invert in that cycle without
+  // corrupting a write. bist_sel stays high one cycle after the last write because the
+  // write still has to pass from the port copy into the SRAM input registers.
   logic read_issued;
   logic read_expect;
   logic read_delay;
@@ -205,7 +211,7 @@ module pfc_bist #(
       read_delay <= 1'b0;
       expect_delay <= 1'b0;
     end else begin
-      bist_sel <= (phase != IDLE) || start_edge;
+      bist_sel <= (phase != IDLE) || start_edge || last_write;
       bist_ce <= op_ce && !start_edge;
       bist_we <= op_we;
       bist_addr <= op_addr;

@@ -21,25 +21,52 @@ module pfc_mem_port #(
   output logic             bist_fail
 );
 
+  // BIST CONTROL COPY
+  // Every port registers the broadcast bus next to its macro before using it, so the
+  // wires from the engine get a whole cycle. Keep the copies because synthesis would
+  // otherwise merge the identical flops of all ports back into one.
+  logic       local_ce;
+  logic       local_we;
+  logic [7:0] local_addr;
+  logic [8:1] local_select;   // pattern decoded one-hot, all 0 for solid
+  logic       local_invert;
+  logic       local_check;
+  logic       local_clear;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      local_ce <= 1'b0;
+      local_we <= 1'b0;
+      local_addr <= '0;
+      local_select <= '0;
+      local_invert <= 1'b0;
+      local_check <= 1'b0;
+      local_clear <= 1'b0;
+    end else begin
+      local_ce <= bist_ce;
+      local_we <= bist_we;
+      local_addr <= bist_addr;
+      for (int p = 1; p <= 8; p++) begin
+        local_select[p] <= (bist_pattern == 4'(p));
+      end
+      local_invert <= bist_invert;
+      local_check <= bist_check;
+      local_clear <= bist_clear;
+    end
+  end
+
   // BACKGROUND WORD
   // Pattern 0 is solid and pattern p alternates groups of 2**(p-1) bits. Patterns 1 to 4
   // vary inside a 16-bit block and patterns 5 to 8 only between blocks, so a background
-  // bit is the xor of one entry of each 16-entry table, with the invert folded into the
-  // first table.
-  logic [8:1]  select;
+  // bit is the xor of the invert and one entry of each 16-entry table.
   logic [15:0] inner_stripe;
   logic [15:0] block_stripe;
 
   always_comb begin
-    for (int p = 1; p <= 8; p++) begin
-      select[p] = (bist_pattern == 4'(p));
-    end
-  end
-
-  always_comb begin
     for (int j = 0; j < 16; j++) begin
-      inner_stripe[j] = bist_invert ^ (|(select[4:1] & 4'(j)));
-      block_stripe[j] = |(select[8:5] & 4'(j));
+      inner_stripe[j] = |(local_select[4:1] & 4'(j));
+      block_stripe[j] = |(local_select[8:5] & 4'(j));
     end
   end
 
@@ -47,7 +74,7 @@ module pfc_mem_port #(
 
   always_comb begin
     for (int i = 0; i < WIDTH; i++) begin
-      background[i] = inner_stripe[i % 16] ^ block_stripe[i / 16];
+      background[i] = local_invert ^ inner_stripe[i % 16] ^ block_stripe[i / 16];
     end
   end
 
@@ -57,9 +84,11 @@ module pfc_mem_port #(
   logic [7:0]       next_addr;
   logic [WIDTH-1:0] next_wdata;
 
-  assign next_ce = bist_sel ? bist_ce : func_ce;
-  assign next_we = bist_sel ? bist_we : func_we;
-  assign next_addr = bist_sel ? bist_addr : func_addr;
+  // bist_sel itself comes straight from the engine, because it is the register that the
+  // BIST mode constraints hold constant.
+  assign next_ce = bist_sel ? local_ce : func_ce;
+  assign next_we = bist_sel ? local_we : func_we;
+  assign next_addr = bist_sel ? local_addr : func_addr;
   assign next_wdata = bist_sel ? background : func_wdata;
 
   // SRAM INPUT REGISTERS
@@ -123,29 +152,40 @@ module pfc_mem_port #(
   endgenerate
 
   // COMPARATOR
-  // Each 16-bit block is compared against the inner table only, and the block stripe
-  // picks whether the block must read all equal or all different.
+  // Each 16-bit block is compared against the inner table only, and the block stripe with
+  // the invert picks whether the block must read all equal or all different. That keeps
+  // the invert off the inner table, which fans out to every bit of the compare. The checked block
+  // results are registered before the sticky bit because rdata arrives late in the cycle.
   localparam int BLOCKS = WIDTH / 16;
 
   logic [BLOCKS-1:0] block_mismatch;
-  logic              mismatch;
+  logic [BLOCKS-1:0] block_fail;
 
   always_comb begin
     for (int b = 0; b < BLOCKS; b++) begin
       logic [15:0] difference;
       difference = rdata[16*b +: 16] ^ inner_stripe;
-      block_mismatch[b] = block_stripe[b] ? !(&difference) : (|difference);
+      block_mismatch[b] = local_check & ((block_stripe[b] ^ local_invert) ? !(&difference) : (|difference));
     end
   end
 
-  assign mismatch = |block_mismatch;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_fail <= '0;
+    end else begin
+      block_fail <= block_mismatch;
+    end
+  end
 
+  // STICKY FAIL
+  // A clear wins over a fail from the same edge, which can only come from a read issued
+  // before the start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
-    end else if (bist_clear) begin
+    end else if (local_clear) begin
       bist_fail <= 1'b0;
-    end else if (bist_check && mismatch) begin
+    end else if (|block_fail) begin
       bist_fail <= 1'b1;
     end
   end
