@@ -72,7 +72,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=sustained",
-      "+test=peak"
+      "+test=peak",
+      "+test=latency",
+      "+test=order",
+      "+test=fill",
+      "+test=ring",
+      "+test=reset",
+      "+test=tap_bist",
+      "+test=reset +seed=2",
+      "+test=order +seed=3",
+      "+test=fill +seed=4",
+      "+test=ring +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,3 +34,10 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.v"]
+
+# POWER
+
+# The peak run prints the bounds of its steady window.
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
