@@ -1,0 +1,1 @@
+s/ & !old_fill_in_flight()$//

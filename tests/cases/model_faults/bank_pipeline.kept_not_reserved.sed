@@ -1,0 +1,1 @@
+s/^           & kept_in_use() < KEPT;$/           \& true;/
