@@ -6,10 +6,14 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 only faults that they could show. Findings DR-1 to DR-14 come from that review.
 After the fixes, the changed plan was reviewed again, and that review found the
-four cases R2-1 to R2-4. No requirement was eased. Every fix below is part of
-the specification and the interface document.
+four cases R2-1 to R2-4. The Murphi ordering models found one more
+rule that the plan had not stated (F-1). No requirement was eased.
+Every fix below is part of the specification and the interface document.
 
-Runs named ``+test=...`` are runs of the top-level testbench.
+Runs named ``+test=...`` are runs of the top-level testbench, and the two
+Murphi models are ``bank_messages.m`` and ``bank_pipeline.m``. A model fault
+named in the table is one of the planted faults that ``make -C model
+model-faults`` shows failing.
 
 First review
 ============
@@ -32,9 +36,13 @@ First review
      - Every access locks its bucket from its grant. A lookup releases it at
        its compare when no write follows. A stale hit, fill or walker access
        holds it until its write is granted.
-     - Murphi bank pipeline model. ``+test=fill``: a fill and a regrouping
-       fill of the bucket right behind a stale lookup. ``+test=order``: stale
-       lookups of one bucket from both ports back to back.
+     - ``bank_pipeline.m`` (fault ``lock_at_compare``: a walker read two
+       cycles behind a stale lookup refreshes the flow twice) and
+       ``bank_messages.m`` (fault ``lookup_ignores_lock``). ``+test=fill``: a
+       fill and a regrouping fill 1 to 6 cycles behind a stale lookup of the
+       bucket. ``+test=order``: lookups of one bucket and of one stale flow
+       from both ports. No bench case aims a walker read at a stale lookup
+       yet.
    * - DR-2
      - A commit of row R is retried because the crossing is busy. The advance
        one ring cycle later finds it idle and is accepted, and refreshes stamp
@@ -43,8 +51,8 @@ First review
      - high
      - Every write carries a 4-bit sequence number, and the node accepts only
        the next expected one, so writes apply in the order sent.
-     - ``+test=ring``: commit and advance back to back with the crossing busy,
-       verdicts checked after the advance, and a retried lane write.
+     - ``+test=ring``: commit and advance behind a busy crossing, verdicts
+       checked after the advance, and retried assembly writes.
    * - DR-3
      - The IR drop was to be checked on the sustained workload, which reads
        the matrix on about 20% of cycles, so a pass at 2.4% there can exceed
@@ -54,8 +62,9 @@ First review
      - ``+test=peak`` produces the peak activity and is the power workload.
        The limits add 0.9 and 3.9 mW to the macros' own 3.1 mW, so each counts
        4 or 7 mW.
-     - Sign-off power and IR checks on ``+test=peak``, with the per-macro
-       figures quoted in the run record.
+     - Sign-off power and IR checks on ``+test=peak`` (two lookups and a fill
+       every cycle, walker sweeping, descriptor bus with random data), with the
+       per-macro figures quoted in the run record.
    * - DR-4
      - Ready for edge *t* is a flop set at *t* - 1, before the bank is known.
        Safe credits must reserve room in every bank queue and limit a port to
@@ -63,8 +72,9 @@ First review
      - medium
      - ``lkpN_ready`` reflects only the two-entry skid, and the hash stages
        stall when the dispatcher cannot place a lookup.
-     - Cycle model. ``+test=sustained``. ``+test=order``: one bank's queue
-       filled, no lookup lost.
+     - Cycle model. ``+test=sustained`` (1,978 per 1,000 cycles on the RTL).
+       ``+test=order``: one bank takes every lookup, the ports push back and
+       no lookup is lost.
    * - DR-5
      - With the queues in the bank channels behind one request bus, only one
        lookup enters a bank per cycle. When both ports' heads pick one bank
@@ -74,7 +84,7 @@ First review
      - Queues, arbiters and locks of all banks sit in the middle band, where
        both ports can push into one bank in a cycle. A bank receives only the
        granted access.
-     - Cycle model (1,977 per 1,000 cycles). ``+test=sustained``.
+     - Cycle model (1,972 per 1,000 cycles at 4 banks). ``+test=sustained``.
    * - DR-6
      - With registers ahead of and behind the macro, a hit leaves at edge 9 and
        a stale hit at 12, with no margin on the bound of 12.
@@ -91,15 +101,18 @@ First review
      - The controller and instruction register are cleared asynchronously by
        ``trst_n`` (``DFFASRHQNx1``). Test mode and the BIST start are held off
        while ``trst_n`` is low.
-     - ``+test=tap_bist``: ``trst_n`` pulsed with ``tck`` stopped, then
-       IDCODE read. Four-state reset simulation.
+     - ``+test=tap_bist``: ``trst_n`` pulsed with ``tck`` stopped in the
+       middle of a shift, then IDCODE read. ``+test=reset``: ``trst_n`` alone
+       mid-shift. Four-state reset check ``make check-reset-x``.
    * - DR-8
      - The failing-macro map had 10 bits, so at 5 or 6 banks it cannot report
        12 or 14 macros.
      - medium
      - The map has 2 x ``NUM_BANKS`` + 2 bits, and the test protocol gives the
        register length of the build.
-     - ``+test=tap_bist``: stuck bit planted in one chosen macro, map checked.
+     - ``+test=tap_bist``: stuck bit in a random macro, map checked.
+       ``make check-mbist-bad``: stuck bit in the high macro of bank 2, map
+       bit 5.
    * - DR-9
      - With a synchronous reset on the descriptor stages, ``rst_n`` alone in
        mid-traffic drops descriptors that the block cannot refuse. A reset
@@ -119,8 +132,10 @@ First review
        fills, read-back. Fills get one read in 16 cycles. Four kept words per
        bank, no lookup read granted when they are in use, and write-backs
        never wait.
-     - Cycle model stale burst (fills wait at most 15 cycles). ``+test=fill``:
-       fills during a burst of stale hits complete.
+     - Cycle model stale burst (fills wait at most 15 matrix cycles, longest
+       fill 36 cycles at 4 banks). ``bank_pipeline.m`` (fault
+       ``stale_waits_for_queue`` deadlocks). ``+test=fill``: fills during a
+       burst of stale hits complete.
    * - DR-11
      - CRC-32C and CRC-32 are linear, so a sender that controls 48 key bits
        can solve for a key with another flow's bank, bucket and signature and
@@ -139,14 +154,17 @@ First review
        synthesis settings alone move the count by half. The target of about
        50,000 placed cells is held by our own cell count after each run and by
        the sizing parameter.
-     - Cell count in each run record
+     - Trial synthesis at 3, 4 and 5 banks (59,141, 64,597 and 76,586
+       cells), in the specification, section Cell count and bank count. Cell
+       count in each run record.
    * - DR-13
      - A walker refresh ages an active flow that the sweep reaches before its
        next lookup. Matrix writes take effect at once, so fills and refreshes
        between the first write and the advance can see part of the new policy.
      - low
      - Both are stated in the specification and the interface document.
-     - None, documented
+     - None, documented. The ordering models leave the ring out and do not
+       cover the partial policy.
    * - DR-14
      - The kit's SRAM models OR each write into the old word, which breaks
        initialization, refresh, invalidation and March C- in any simulation
@@ -178,8 +196,9 @@ Second review
      - A bank reserves a kept word when it grants a lookup read and frees it at
        the compare, or for a stale hit at the grant of its write-back. A lookup
        read is granted only while a kept word is free, counting reservations.
-     - Murphi bank pipeline model. ``+test=order``: a stale burst into one
-       bank that needs more kept words than the bank has.
+     - ``bank_pipeline.m`` (fault ``kept_not_reserved``: no free kept word
+       after two grants on consecutive edges). ``+test=order``: a stale burst
+       into one bank that needs more kept words than the bank has.
    * - R2-2
      - A ring write accepted with done while ``rst_n`` is asserted, or before
        initialization ends, is dropped by the crossing or overwritten by the
@@ -206,7 +225,40 @@ Second review
        so March C- cannot detect a short between them.
      - medium
      - March C- runs with nine backgrounds, solid and eight alternating, so any
-       two bits of a word differ in some background. A run takes about 23,320
-       cycles, under the 50,000 of the requirement.
-     - ``+test=tap_bist``: short planted between neighbouring bits of one
-       macro, map checked.
+       two bits of a word differ in some background. A run takes 23,316
+       cycles in the engine, under the 50,000 of the requirement.
+     - ``+test=tap_bist``: short planted between neighbouring bits of a
+       second macro, map shows exactly both faulty macros. MBIST count 23,718
+       cycles through the TAP.
+
+Ordering models
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F-1
+     - A fill reads the matrix in epoch *e*. An advance starts a sweep that
+       passes the bucket before the fill's bank read, and the fill lands
+       stamped *e* after the sweep. The plan relied on each sweep ending
+       before the next step to keep entries from falling 256 epochs behind,
+       but gave no bound on a fill. A fill delayed past a sweep falls three
+       and more epochs behind and, after 256 advances, looks current with an
+       old verdict. Stamping the fill at its bank write instead pairs an old
+       verdict with a newer epoch at once.
+     - medium
+     - A fill keeps the epoch of its matrix read and is never stamped again
+       at its bank write. An entry can be up to two epochs behind and is then
+       stale and re-evaluated. Every fill must land well within one sweep
+       (at least 512 cycles). The credits bound it, with 36 cycles the
+       longest in the cycle model, but the bound is estimated at 100 to 160
+       cycles and not proven.
+     - ``bank_messages.m``, invariant that an entry is at most two epochs
+       behind (fault ``no_fill_bound``). No bench case aims a fill across an
+       advance yet.

@@ -126,8 +126,9 @@ chip this means:
   running for their minimum length, because each clears both sides of the
   ring crossing.
 - After ``rst_n`` the block clears its memories and raises initialization
-  done (``STATUS`` bit 10). ``lkpN_ready`` and ``fill_ready`` stay low until
-  then.
+  done (``STATUS`` bit 10) at the 260th ``clk`` edge after the release.
+  ``lkpN_ready`` and ``fill_ready`` stay low until then and rise one edge
+  later.
 - The descriptor stages and the ring pass-through stage have no reset, so the
   descriptor bus and the ring keep working through ``rst_n`` and
   ``ring_rst_n``. ``desc_out_valid`` and ``ring_out_valid`` are known two
@@ -228,11 +229,15 @@ Scan chains
 
 There are 16 chains, from ``scan_in[i]`` to ``scan_out[i]`` for *i* = 0 to 15.
 They are balanced within ten flops and ordered by placement, and a lockup latch
-sits wherever a chain crosses from one clock to another. With about 10,000
-flops a chain is about 625 flops long. The length of each chain and the clocks
-that it crosses are taken from the stitched netlist and are added to this list
-with the hand-off. The TAP controller, the instruction register and the reset
-synchronizers are not on the chains.
+sits wherever a chain crosses from one clock to another. With about 17,700
+flops a chain is about 1,100 flops long. The TAP controller, the instruction
+register and the reset synchronizers are not on the chains. Each
+``scan_out[i]`` is gated by ``scan_en``, so it stays at 0 outside shift.
+
+The chain list is not known yet. The flow writes it when it stitches the
+chains, as ``build/flow/scan_chains.txt``, with one line per chain element in
+shift order (chain, position, instance, clock and kind). The list is given
+here with the hand-off.
 
 To run scan:
 
@@ -254,8 +259,8 @@ Memory BIST
    (``STATUS`` bits 8 and 11 both 0).
 2. Shift 0b1000 (``MBIST``) into the instruction register and pass Update-IR.
    The engine starts.
-3. Wait in Run-Test/Idle for at least 1,200 ``tck`` cycles (24 us). The run
-   takes about 23,320 ``clk`` cycles (21.2 us).
+3. Wait in Run-Test/Idle for at least 1,200 ``tck`` cycles (24 us). The
+   engine takes 23,316 ``clk`` cycles (21.2 us) from its start to ``done``.
 4. Pass Capture-DR and shift out 2 x ``NUM_BANKS`` + 4 bits. They come out as
    ``fail_map[0]`` first, then the rest of the map, ``fail`` and ``done``
    last. If ``done`` is 0, capture again.
@@ -263,9 +268,15 @@ Memory BIST
    names the failing macros: bit 2\ *b* and 2\ *b* + 1 are the low and high
    macros of bank *b*, bit 2 x ``NUM_BANKS`` is the lookup copy of the matrix
    and bit 2 x ``NUM_BANKS`` + 1 the walker copy.
-6. Apply ``rst_n`` before functional traffic, and reload the policy.
+6. Load ``IDCODE``, then apply ``rst_n`` before functional traffic and
+   reload the policy. A reset released while ``MBIST`` is still the current
+   instruction starts another full run.
 
 The engine runs March C- with nine backgrounds on all macros in parallel and
-leaves every memory cleared. The cycle count of a run is measured in
-simulation of the routed netlist, where the requirement is under 50,000
-cycles, and is added here with the hand-off.
+leaves every memory cleared. Counted from the Update-IR that loads ``MBIST``
+to the first Capture-DR that shows ``done``, a run takes 23,718 ``clk`` cycles
+in the testbench run ``+test=tap_bist`` and 23,758 in ``make check-mbist``,
+both on the RTL. The count includes the start synchronizer and up to one poll
+interval. The requirement is under 50,000 cycles in simulation of the routed
+netlist, and the figure for the routed netlist is added here with the
+hand-off.

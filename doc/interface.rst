@@ -22,7 +22,8 @@ Conventions
   value is on the port from just after edge *L* until edge *L* + 1, and a
   receiver registers it at edge *L* + 1.
 - Every output and every ready is driven straight from a flop. The one
-  exception is ``scan_out`` in the RTL, which is tied to 0.
+  exception is ``scan_out``, which is tied to 0 in the RTL and is the AND of
+  the last chain element and ``scan_en`` in the netlist.
 - The block places no rule on how a sender drives valid. Data ports are not
   looked at while their valid is low.
 
@@ -277,7 +278,8 @@ Test ports
      - out
      - 16
      - shift
-     - Chain outputs. Held at 0 in the RTL, driven by the chains in the netlist.
+     - Chain outputs. Held at 0 in the RTL. In the netlist each is gated by
+       ``scan_en``, so it is 0 while ``scan_en`` is low.
    * - ``tms``
      - in
      - 1
@@ -475,13 +477,22 @@ writes the new entry into one way:
 The new entry has signature ``fill_sig``, the two groups, the verdict and epoch
 of the matrix read, age 0, valid 1 and its parity. It is written as the full
 128-bit word of the macro that holds the way, with the other way of that word
-unchanged.
+unchanged. The epoch is never replaced by the epoch current at the bank write.
+If an advance comes between the matrix read and the write, the entry lands
+stale and is re-evaluated by the next lookup or sweep.
+
+In the bank the fill read is granted at some edge *g*, the write is granted
+at *g* + 4 at the earliest, and the bucket is locked from *g* to that write.
+A lookup of the same bucket that waits behind the fill is granted at *g* + 5
+at the earliest and sees the new entry.
 
 The fill unit holds one fill at a time, so fills take effect in the order in
-which they were accepted. An accepted fill is written within 128 clk cycles,
-whatever the lookup traffic, because it is guaranteed one matrix read in every
+which they were accepted. An accepted fill is written after a bounded wait
+under any lookup traffic, because it is guaranteed one matrix read in every
 16 cycles and its bank grants the fill ahead of lookups at least once in 16
-cycles. A lookup granted after the fill is written sees it.
+cycles. The longest fill in the cycle model, from acceptance to the write
+grant, is 36 cycles at 4 banks. The worst case is estimated at 100 to 160
+cycles and is not proven.
 
 A fill whose ``fill_index[10:8]`` is ``NUM_BANKS`` or more is accepted and
 dropped.
@@ -512,8 +523,11 @@ cycles and are granted at least once in 16 cycles per bank, and its writes go
 ahead of every read like any other write-back. Under full lookup load a sweep
 of a full table takes about 4,100 cycles at 4 banks, and the derivation is in
 the specification, section Sweep time. Because an advance waits for the running sweep, a
-sweep always ends before the next epoch step and no entry can be 256 epochs
-old.
+sweep always ends before the next epoch step. A fill that read the matrix
+before an advance can land after the sweep has passed its bucket, so an entry
+can be up to two epochs behind the current epoch, never more while every fill
+lands within one sweep (at least 512 cycles). Such an entry is stale and
+returns ``stale`` = 1 with the current verdict.
 
 Age counts the sweeps since an entry was last filled or refreshed by a lookup.
 It serves only to choose the way that a fill replaces. A walker refresh also
@@ -524,9 +538,11 @@ Requests that meet
 
 Every bank access locks its bucket from its grant. A lookup that misses or
 hits a current entry releases the lock at its compare. A stale hit, a fill and
-a walker access hold it until their write has landed. An access to a locked
-bucket waits. So each access sees the word left by the one before it, and no
-write is lost or overwritten by an older one.
+a walker access hold it until their write is granted, and any later grant
+reaches the macro after that write. A walker access that changes nothing
+releases the lock without a write. An access to a locked bucket waits. So each
+access sees the word left by the one before it, and no write is lost or
+overwritten by an older one.
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +565,8 @@ write is lost or overwritten by an older one.
    * - Lookup against fill of its bucket
      - The order is free. A lookup granted before the fill's bank read sees
        the bucket without the new entry. A lookup granted after the fill's
-       write sees it. No lookup sees a partly written bucket.
+       write sees it, at the earliest five cycles after the fill's bank
+       grant. No lookup sees a partly written bucket.
    * - Fill against walker
      - The order is free. If the fill is first, the walker reads the new entry
        and refreshes it only if its epoch is old. If the walker is first, the
@@ -841,8 +858,16 @@ into ``clk``. The engine starts on its rising edge. It clears the fail bits and
 runs March C- {up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}
 on all macros in parallel, once for each of nine backgrounds, and then writes
 zeros to every address. ``done`` then stays at 1 until the next start or
-``rst_n``. A run takes about 23,320 clk cycles, and the requirement is under
-50,000.
+``rst_n``. A run takes 23,316 clk cycles from the start edge in ``clk`` to
+``done``. Counted from Update-IR to the first capture that shows ``done``, the
+testbench run ``+test=tap_bist`` measures 23,718 cycles. The requirement is
+under 50,000.
+
+The start request stays high while ``MBIST`` is the current instruction. If
+``rst_n`` is released while it is high, the engine takes the request as a new
+start and runs a full BIST in place of the initialization clear.
+Initialization done then rises at the end of that run, and the memories are
+zero either way.
 
 Bit *i* of a background word is ``invert ^ (pattern == 0 ? 0 : i[pattern-1])``
 for pattern 0 to 8, where the w0 and r0 operations use ``invert`` = 0 and the
@@ -930,9 +955,13 @@ The lengths are set by the slowest clock that each reset must clear.
 No port accepts a transfer while the logic behind it is in reset:
 
 - ``lkpN_ready`` and ``fill_ready`` are low from the first ``clk`` edge at
-  which ``rst_n`` is low until initialization is done, about 260 cycles after
-  the release, and at most 300. A handshake at an edge at which ``rst_n`` is
-  low is not a transfer. The lookup or fill is dropped and gives no result.
+  which ``rst_n`` is low until initialization is done. Initialization done
+  rises at the 260th ``clk`` edge after the release (two synchronizer edges
+  and 258 for the clear), and both readies rise one edge later. A release
+  close to a ``clk`` edge can add one edge in the synchronizer. In test mode
+  the synchronizer is bypassed and the ports open two edges earlier. A handshake
+  at an edge at which ``rst_n`` is low is not a transfer. The lookup or fill
+  is dropped and gives no result.
 - ``resN_valid`` is low from the first ``clk`` edge at which ``rst_n`` is low.
   Lookups in flight at the reset give no result.
 - Frames for this node are answered with retry while the node logic is in

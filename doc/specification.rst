@@ -97,8 +97,9 @@ Units
 
 SRAMs, clock gates and synchronizers sit behind wrappers (``pfc_sram_256x128``,
 ``pfc_sram_256x256``, ``pfc_clock_gate``, ``pfc_sync``, ``pfc_reset_sync``).
-``pfc_mem_port`` holds the SRAM input registers and the BIST mux ahead of them,
-so every macro input is driven straight from a flop.
+``pfc_mem_port`` holds the SRAM input registers, the BIST mux ahead of them,
+its own copy of the BIST bus and the comparator with the sticky fail bit, so
+every macro input is driven straight from a flop.
 
 Lookup pipeline
 ===============
@@ -131,28 +132,40 @@ Edges are counted from the edge that accepts the lookup (edge 0).
      - Same
    * - 6
      - Four-way compare, parity and epoch check straight from ``rd_out`` into
-       the bank result register
-     - Same, the result register holds the stale request
+       the bank result register. Both macro words are captured whole with
+       the compare flags.
+     - Same, and the stale request is registered
    * - 7
      - Reorder buffer
-     - Matrix input registers load
+     - Matrix input registers load. The kept word loads from the captured
+       read.
    * - 8
      - Result register
      - The lookup copy samples, epoch captured
    * - 9
      -
-     - Verdict select register, write-back to the bank
+     - Verdict select register, new verdict and epoch sent to the bank
    * - 10
      -
-     - Reorder buffer
+     - Reorder buffer. The bank registers the new verdict, epoch and parity
+       beside the kept word.
    * - 11
      -
-     - Result register
+     - Result register. The refresh write is granted and the bucket lock is
+       released.
 
 A hit or miss therefore leaves at 8 and a stale hit at 11, inside the
 requirement of 12 cycles without contention. No stage can be added to the
 stale path. The compare reads the macro output directly, because a read
 register behind the macro would put the stale hit at 12 and leave no margin.
+
+Only narrow registers load from ``rd_out`` at edge 6: the bank result, the
+stale request, the kept-word and lock release and the walker flags. The wide
+words (kept word, fill way and fill word) are built one edge later from the
+captured read. At first placement the 64-bit parity tree and the way choice
+feeding 128-bit load enables failed by up to 207 ps, and the capture removes
+that path without moving any lookup result. A fill write is granted one
+cycle later than it would be without the capture.
 
 Scheduling
 ==========
@@ -175,15 +188,18 @@ receives only its granted access, about 90 bits, and returns a result of about
 
 These rules hold the design to the figures of the cycle model:
 
-- A write-back never waits. A stale refresh is granted in the cycle after its
-  verdict select, and at most one arrives per bank per cycle because the
-  matrix gives one verdict per cycle.
+- A write-back never waits. A stale refresh is granted at edge 11, two edges
+  after its verdict select, and at most one arrives per bank per cycle because
+  the matrix gives one verdict per cycle. A write blocks reads in the cycle in
+  which it is granted.
 - The credit counters count reads only. Each saturates at 15, and its class is
   due at 15 when it has a request.
 - Every access locks its bucket from its grant. A current hit or a miss
   releases the lock at its compare. A stale hit, fill or walker access releases
   it at the grant of its write, because a grant in the next cycle reaches the
-  macro after that write.
+  macro after that write. An uncontended stale hit holds its bucket from edge
+  4 to edge 11. A walker access that changes no entry writes nothing and
+  releases the lock when its evaluation ends.
 - A kept word is reserved at a lookup grant and freed at the compare, or for a
   stale hit at the grant of its write-back. A lookup read is granted only while
   a kept word is free, counting reservations. Fills and walker reads have their
@@ -212,6 +228,51 @@ storage of the target bank is free, and it reserves that storage from the
 grant. The bank then reads the bucket, chooses the way and writes the entry as
 described in the interface document.
 
+Counted from the bank grant of the fill read (edge *g*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Fill in the bank
+   * - *g*
+     - Grant, bucket locked
+   * - *g* + 1
+     - The macros sample the read
+   * - *g* + 2
+     - Both macro words captured with the compare flags
+   * - *g* + 3
+     - Way choice and merged 128-bit word registered
+   * - *g* + 4
+     - Write granted at the earliest, bucket lock released
+
+An access of the same bucket that waits behind the fill is granted at *g* + 5
+at the earliest.
+
+Epoch of a fill
+---------------
+
+A fill keeps the epoch of its matrix read all the way to its bank write and is
+never stamped again at the write. Stamping it at the write would pair a
+verdict of one epoch with a later epoch, and the entry would then be taken as
+current with an old verdict.
+
+The consequence was found by the ordering models. A fill reads the matrix in
+epoch *e*, an advance starts a sweep, and the sweep passes the bucket before
+the fill's bank read. The fill lands stamped *e* after the sweep has gone by,
+and a second advance can follow when that sweep ends. An entry can therefore
+be up to two epochs behind the current epoch, not one. It is still correct,
+because it is stale and the next lookup or sweep re-evaluates it.
+
+The two-epoch limit holds only while every fill lands well within one sweep.
+A sweep takes at least 512 cycles (one bucket in flight per bank), and the
+longest fill in the cycle model is 36 cycles at 4 banks and 43 at 5. The
+credits bound a fill under any traffic, but the bound is not proven. We
+estimate the worst case, a fill behind the previous fill to its bank, a
+walker lock and both credits, at about 100 to 160 cycles. A fill that took
+longer than a sweep could fall further behind and, after 256 advances, look
+current.
+
 Walker
 ------
 
@@ -226,9 +287,12 @@ Sizing and throughput
 
 The cycle model (``model/cycle_model.py``) sizes the queues and reorder
 buffers on the sustained workload: both ports offered every cycle, uniform
-hashing, 10% stale hits and the walker sweeping all the time. The figures are
-the worst of three seeds over 20,000 measured cycles, from
-``model/results/cycle_model.txt``.
+hashing, 10% stale hits and the walker sweeping all the time. It follows the
+bank pipeline above, including the refresh write at edge 11. The figures are
+the worst of three seeds over 20,000 measured cycles, from its output file
+``model/results/cycle_model.txt``, which is generated by
+``python3 model/cycle_model.py --seeds 3 --window 20000 --queue-depth 4
+--rob-depth 32`` and compared with a fresh run by ``make -C model model``.
 
 .. list-table:: Sustained workload at the chosen size (queue 4, reorder buffer 32)
    :header-rows: 1
@@ -239,39 +303,43 @@ the worst of three seeds over 20,000 measured cycles, from
      - p99 latency
      - Sweep cycles
    * - 3
-     - 1,934
+     - 1,929
      - 1,500
-     - 24
-     - 3,798
+     - 22
+     - 3,761
    * - 4
-     - 1,977
+     - 1,972
      - 1,800
-     - 31
+     - 26
      - 4,102
    * - 5
      - 1,982
      - 1,800
-     - 33
+     - 30
      - 5,126
    * - 6
-     - 1,979
+     - 1,978
      - 1,800
      - 34
      - 6,150
 
-A queue depth of 3 gives 1,945 and 2 gives 1,837 at 4 banks. A reorder buffer
-of 16 gives 1,963, of 12 1,934 and of 8 only 1,709. We keep 4 and 32 for the
+At 4 banks a queue depth of 3 gives 1,941 and 2 gives 1,836. A reorder buffer
+of 16 gives 1,963, of 12 1,933 and of 8 only 1,699. We keep 4 and 32 for the
 margin. With both ports offered every cycle the block runs saturated, so the
-mean latency (about 20 cycles) is set by the reorder buffer occupancy.
+mean latency (19.3 cycles at 4 banks) is set by the reorder buffer occupancy.
+All four kept words of a bank are in use on about 0.4% of bank cycles.
 
 Just after an advance with a warm table every hit is stale, and throughput
-falls to 935 lookups per 1,000 cycles at 4 banks, bound by the one read per
-cycle of the lookup copy. Fills still wait at most 15 matrix cycles. This is the
-expected behaviour for the short time until the sweep has refreshed the table.
+falls to 933 lookups per 1,000 cycles at 4 banks, bound by the one read per
+cycle of the lookup copy. Fills still wait at most 15 matrix cycles, and the
+longest fill from acceptance to its write grant is 36 cycles (43 at 5 banks).
+This is the expected behaviour for the short time until the sweep has
+refreshed the table. With fills offered on the sustained workload at 0.05,
+0.10 and 0.25 per cycle, throughput stays at 1,973, 1,971 and 1,968.
 
 The measured figure on the RTL and on the final netlist comes from the
 testbench run ``+test=sustained``, which the sign-off limits hold to at least
-1,800.
+1,800. It prints 1,978 on the current RTL.
 
 Sweep time
 ----------
@@ -282,8 +350,47 @@ all banks, 4,096 cycles at 4 banks. The walker credit allows one read in 16
 cycles per bank under full lookup load, 256 x 16 = 4,096 cycles, so the two
 limits are equal at 4 banks. The model gives 4,102 cycles (3.7 us). At 6 banks
 the matrix limit rises to 6,144 cycles. At 3 banks idle bank cycles bring the
-sweep below the credit limit, to 3,798 cycles. An advance that arrives during a sweep
+sweep below the credit limit, to 3,761 cycles. An advance that arrives during a sweep
 waits as pending, so a sweep always ends before the next epoch step.
+
+Cell count and bank count
+-------------------------
+
+The bank count was chosen from trial synthesis of the first full RTL with the
+flow's synthesis script (``flow/synth.tcl``), ``NUM_BANKS`` overridden at
+elaboration.
+
+.. list-table:: Synthesized size of the first full RTL
+   :header-rows: 1
+
+   * - ``NUM_BANKS``
+     - Cells
+     - Cell area
+     - Throughput target
+   * - 3
+     - 59,141
+     - 9,616 um2
+     - 1.5
+   * - 4
+     - 64,597
+     - 10,400 um2
+     - 1.8
+   * - 5
+     - 76,586
+     - 12,300 um2
+     - 1.8
+
+No accepted setting comes near 50,000 cells. Most of the count does not scale
+with the banks: one bank fewer saves only 5,456 cells (8%), while the hash
+units, reorder buffers, descriptor stages and the matrix copies with their
+memory ports stay as they are. Three banks would also lower the throughput
+target to 1.5 lookups per cycle. We therefore keep ``NUM_BANKS`` = 4 and
+accept a block above the planned 50,000 cells.
+
+The timing fixes made after the first placement (the read capture in the
+banks and the BIST bus copies in the memory ports) add about 1,470 flops. The
+flow's synthesis of the current RTL gives 73,158 cells and 11,600 um2 at 4
+banks.
 
 Clocking
 ========
@@ -401,7 +508,8 @@ of hold buffers and gives the read path the same amount.
 Clock tree
 ----------
 
-The ``clk`` tree serves about 10,000 flops and the ten SRAM clock pins. It is
+The ``clk`` tree serves about 17,700 flops (synthesis of the current RTL)
+and the ten SRAM clock pins. It is
 built on M5 and above with non-default rules. The SRAM clock pins hang on their
 own branch, early by 20 to 50 ps. The ``ring_clk`` and ``tck`` trees are small
 and local to the east of the middle band. Lockup latches (``DLLx1``) are placed
@@ -435,6 +543,12 @@ the placement grid (0.054 um sites, 0.27 um rows) the core is 2,815 sites by
 die adds a margin of 2.16 um on every side (40 sites, 8 rows) for pin access,
 so it is 156.33 um by 308.34 um. The outline is fixed again from the measured
 cell area at RTL freeze.
+
+The first placement of the full RTL measured 10,400 um2 of synthesized cells
+and 64% utilization at this outline (run record First placement of the full
+RTL), against the 7,200 um2 estimated here. The core will grow to keep 52%,
+to about 166 by 332 um at that cell area, and the outline above is replaced
+by the one derived from the current RTL.
 
 Bands
 -----
@@ -505,12 +619,13 @@ them. The 7.88 um gap lies between two macro edges without pins and is a
 placement blockage, open to routing. Every macro has a 1.08 um halo (4 rows)
 in which no cell is placed.
 
-A bank channel holds about 280 SRAM input flops, 512 kept-word flops, about 260
-flops of fill and walker word storage and about 1,000 gates of compare and way
-choice, some 470 um2. Inside its halos the channel offers 13.84 x 84 =
-1,163 um2, so it is filled to about 40%, which leaves room for the 540 macro
-pins that it routes. A matrix channel holds about 270 input flops and the
-verdict select, some 125 um2 in 827 um2.
+A bank channel holds about 280 SRAM input flops, 256 read-capture flops, 512
+kept-word flops, about 260 flops of fill and walker word storage, the BIST
+bus copies of its two memory ports and about 1,000 gates of compare and way
+choice, some 590 um2. Inside its halos the channel offers 13.84 x 84 =
+1,163 um2, so it is filled to about 50%, which leaves room for the 540 macro
+pins that it routes. A matrix channel holds about 270 input flops, the BIST
+bus copy and the verdict select, some 150 um2 in 827 um2.
 
 Middle band
 -----------
@@ -597,24 +712,42 @@ floorplan and stitched after global placement by our own scripts. Each chain
 keeps to one clock domain where it can, and a lockup latch is inserted where it
 crosses clocks. The TAP controller and instruction register stay off the
 chains, because they hold test mode. Stitching nets may take at most 3% of the
-routed wirelength. With about 10,000 flops a chain is about 625 flops long, a
-shift of about 6.3 us at 100 MHz. The chain lengths are measured after
+routed wirelength. With about 17,700 flops a chain is about 1,100 flops long,
+a shift of about 11 us at 100 MHz. The chain lengths are measured after
 stitching and reported in the integration notes.
 
 Memory BIST
 -----------
 
 One March C- engine in ``clk`` drives all ten macros in parallel through one
-broadcast bus, and each macro has its own comparator and sticky fail bit. A
-March C- pass is 10 operations per address, 2,560 operations on 256 addresses.
-Nine backgrounds (solid and eight alternating) give 23,040 operations, and the
-closing clear adds 256, so a run takes 23,296 cycles plus two idle cycles per
-background and the start synchronizer, about 23,320 cycles or 21.2 us. The requirement is
-under 50,000. The count is measured in simulation of the routed netlist.
+broadcast bus. Every memory port registers its own copy of the bus next to
+its macro (enables, address, pattern decoded one-hot, invert, check and
+clear) and builds its background word from that copy. The copies carry a
+keep attribute, because synthesis otherwise merges the identical flops of
+all ten ports into one, and the merged copy put about 150 um of wire into
+every compare and write-data path (up to -274 ps at first placement).
+
+Each port compares its read data in 16-bit blocks, registers the block
+results and ORs them into its sticky fail bit one edge later. The BIST mux
+sits ahead of the SRAM input registers, so every macro input is driven
+straight from a flop. Its select comes straight from the engine's
+``bist_sel`` register, which the BIST mode constraints hold constant.
+
+A March C- pass is 10 operations per address, 2,560 operations on 256
+addresses. Nine backgrounds (solid and eight alternating) take 2,560 cycles
+each plus two drain cycles, the closing clear adds 256 writes, and the last
+write needs two more cycles to pass through the port copy. A run takes
+9 x 2,562 + 256 + 2 = 23,316 cycles from the start edge in ``clk`` to done.
+Through the TAP the start passes a synchronizer and done is seen at a later
+Capture-DR, so a count from Update-IR to the first capture that shows done is
+higher by the poll interval. The testbench run ``+test=tap_bist`` reports
+23,718 cycles and ``make check-mbist`` on the RTL 23,758. The requirement is
+under 50,000, shown in simulation of the routed netlist.
 
 After ``rst_n`` the same engine writes zeros to every address of every macro
-in parallel, 256 writes, and raises initialization done about 260 cycles after
-the release.
+in parallel, 256 writes. Initialization done rises 258 cycles after the core
+reset leaves its synchronizer (the 256 writes and two cycles for the last one
+to reach the macro), at the 260th ``clk`` edge after ``rst_n`` is released.
 
 Verification
 ============
@@ -624,11 +757,7 @@ Verification
   registers.
 - ``model/cycle_model.py`` models the scheduler cycle by cycle and gives the
   sizing above.
-- Two Murphi models check the bank protocol at the smallest size at which
-  requests collide (1 bank, 2 buckets, 2 ports): the messages between lookup
-  ports, fill, walker, matrix port and bank, and the bank pipeline cycle by
-  cycle with its lock table and kept words. They check ownership, data, order
-  and deadlock. ``make model`` runs them outside CI.
+- Two Murphi models check the ordering in one bank, described below.
 - The self-checking testbench ``tb/pfc_tb.sv`` is written from this
   specification and the interface document. It predicts every result with its
   own hash and flow table model and checks every output in every cycle in which
@@ -636,6 +765,147 @@ Verification
 - ``signoff`` checks the testbench on the RTL and the netlists, coverage,
   mutants, equivalence, crossings, timing in every mode at both corners, the
   layout, power and IR drop.
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Covers
+   * - ``+test=sustained``
+     - Throughput on the sustained workload, ``FIGURE lookups_per_kcycle``
+   * - ``+test=peak``
+     - Peak power activity: two lookups and a fill every cycle, walker
+       sweeping, descriptor bus with random data
+   * - ``+test=latency``
+     - Uncontended hit, miss and stale hit latency, hash vectors, both ports
+       in one cycle
+   * - ``+test=order``
+     - One bank taking every lookup, lookups of one bucket and of one stale
+       flow from both ports, kept-word overflow burst, mixed traffic with gaps
+   * - ``+test=fill``
+     - Way choice, duplicate and regrouping fills, fills 1 to 6 cycles behind
+       a stale lookup of the same bucket, fills during a stale burst, fill to
+       a missing bank, parity error and its sweep
+   * - ``+test=ring``
+     - Sequence rule, retries, bad addresses, frames for other nodes, commit
+       and advance behind a busy crossing, advance merge, writes during
+       ``rst_n`` and initialization, ``ring_rst_n`` and set-sequence
+   * - ``+test=reset``
+     - Each reset alone at its minimum length in mid-traffic and in each cycle
+       of a ring transfer, all three together, first access after each
+       release
+   * - ``+test=tap_bist``
+     - IDCODE, BYPASS, ``trst_n`` with ``tck`` stopped, ``SCAN_MODE`` with
+       ``scan_en`` low, stuck bit and shorted bits in two macros, MBIST cycle
+       count, ports closed during MBIST, function after ``rst_n``
+
+The runs ``+test=reset``, ``+test=order``, ``+test=fill`` and ``+test=ring``
+are also run with a second seed.
+
+Ordering models
+---------------
+
+Two Murphi models check the bank protocol at the smallest size at which
+requests collide: one bank with 2 buckets of 2 ways, 3 flows (two sharing
+bucket 0), 2 ports with 2 reorder slots each and fills to bucket 0.
+``make -C model model`` runs them outside CI with 4 threads, and
+``make -C model model-faults`` shows every check failing on a planted fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 10 8 22
+
+   * - Model
+     - Contents
+     - States
+     - Time
+     - Checks
+   * - ``bank_messages.m``
+     - Messages between the lookup ports, fill unit, walker, lookup matrix
+       port and the bank, 2 kept words. A message that a state does not
+       expect is an error.
+     - 10,531,296
+     - 65 s
+     - Lock ownership, no lost write, every entry holds the verdict of its
+       own epoch, at most one refresh per flow and epoch, at most two epochs
+       behind, a flow in one way, deadlock
+   * - ``bank_pipeline.m``
+     - The bank clock edge by clock edge: grant, SRAM sample, compare, matrix
+       grant and sample, verdict select, refresh registered, write grant. One
+       kept word, fewer than the buckets.
+     - 10,546,944
+     - 70 s
+     - As above, and a current hit has a current verdict, a refresh write
+       never waits, a kept word serves a waiting lookup, results leave only
+       from the reorder head
+
+Both report no error. They leave out the following:
+
+- Age, parity and replacement by age. The bucket never overflows, and these
+  are checked in the reference model only.
+- The ring. A matrix commit and its advance are one step, so the partial
+  policy seen between the first matrix write and the advance is not
+  modelled. Epochs are kept as lags behind the current epoch, saturating at 3.
+- Priorities and credits. The arbiter and the matrix port may choose any
+  eligible request, which covers the planned order but does not check
+  fairness. The cycle model covers the credits.
+- Several banks, the dispatcher and the front end. The walker copy is a fixed
+  delay of two cycles plus one per refreshed entry.
+- Late fills across a whole sweep. A sweep may not end while a fill whose
+  matrix read is older than the current epoch is in flight, which is the fill
+  bound given under Epoch of a fill.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 40 24 30
+
+   * - Id
+     - Counterexample
+     - Rule
+     - Testbench case
+   * - F-1
+     - With the fill bound removed, a fill that read the matrix before an
+       advance lands after the sweep passed its bucket, and the entry ends
+       three or more epochs behind.
+     - Epoch of a fill
+     - None aimed at it yet
+   * - F-2
+     - With the lock set at the compare, a walker read granted two cycles
+       after a lookup of a stale flow sees the same old entry, and the flow is
+       refreshed twice in one epoch.
+     - Lock from grant
+     - ``+test=fill`` covers fills 1 to 6 cycles behind a stale lookup. No
+       case aims a walker read there yet.
+   * - F-3
+     - A fill that ignores the lock writes a bucket that the walker has read,
+       and the walker's write of its whole word erases the fill.
+     - A fill read waits for the lock
+     - None aimed at it yet
+   * - F-4
+     - Two lookups granted on consecutive edges before the first compare both
+       need the last kept word.
+     - Kept words counted at reservation
+     - ``+test=order``, kept-word overflow burst
+   * - F-5
+     - A stale request that waits for the lookup queues deadlocks with a
+       queued lookup of its bucket.
+     - Stale requests and write-backs never depend on the queues
+     - ``+test=fill`` stale burst, ``+test=order`` burst into one bank
+   * - F-6
+     - A lookup that ignores the lock breaks ownership at once, and without
+       the ownership check a flow is refreshed twice.
+     - Lock from grant
+     - ``+test=order``, one bucket and one stale flow from both ports
+
+Two choices were made in writing the models. The check of one refresh per
+epoch restarts for a flow when a fill of that flow lands, because a duplicate
+fill stamped with an older epoch legitimately makes a second refresh. A
+walker word with no change is not written, and its lock is released without a
+write, as in the RTL.
 
 Known limits
 ============
