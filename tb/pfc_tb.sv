@@ -42,6 +42,11 @@ module pfc_tb;
   localparam int FILL_WRITE_CYCLES = 128;        // an accepted fill is written within this, whatever the traffic
   localparam int RING_TRIES = 80;
   localparam int MBIST_CYCLE_LIMIT = 50000;
+  localparam int MBIST_WRITES = NUM_MACROS * 256 * (9 * 5 + 1);   // five writes per March C- pass, then the clear
+  localparam int SYNC_EDGES = 2;                 // release delay of every reset synchronizer
+  localparam int INIT_DONE_EDGE = 260;           // after a release of rst_n between clk edges
+  localparam int SWEEP_CREDIT_CYCLES = 256 * 16; // one walker read in sixteen cycles for each bucket
+  localparam int SWEEP_MARGIN_CYCLES = 200;      // advance crossing, last write-back and the STATUS poll
 
   localparam real CORE_RESET_NS = 20.0;
   localparam real RING_RESET_NS = 20.0;
@@ -481,7 +486,7 @@ module pfc_tb;
   bit          stream_on = 0;
   int          stream_fresh_pct = 0;
   int          stream_known_pct = 0;
-  int          stream_bank = -1;
+  int          stream_bank [2] = '{-1, -1};     // bank of the random keys of each port, -1 for any
   bit          fill_stream_on = 0;
   int          desc_valid_pct = 50;
 
@@ -519,7 +524,7 @@ module pfc_tb;
     else if (choice < stream_fresh_pct + stream_known_pct && population.size() > 0)
       offer_flow(port, population[$urandom_range(population.size() - 1)]);
     else
-      offer_random(port, stream_bank);
+      offer_random(port, stream_bank[port]);
   endfunction
 
   always @(negedge clk) begin
@@ -827,7 +832,7 @@ module pfc_tb;
     end
   endfunction
 
-  // CORE HELPERS
+  // COMMON TASKS
   // Loops in tasks carry unroll_disable. Verilator would otherwise copy the loop body, with every task
   // inlined in it, once per iteration, and the bench would take many minutes to build.
   task automatic wait_cycles(int count);
@@ -1446,6 +1451,17 @@ module pfc_tb;
     return 0;
   endfunction
 
+  // the walker reaches these last after an advance
+  function automatic int top_free_bucket(int bank);
+    /*verilator unroll_disable*/
+    for (int bucket = 255; bucket >= 0; bucket--) begin
+      if (bucket_use[bank * 256 + bucket] == 0)
+        return bucket;
+    end
+    fail($sformatf("no free bucket left in bank %0d", bank));
+    return 0;
+  endfunction
+
   task automatic check_one(int id);
     int ids [$];
     ids.push_back(id);
@@ -1458,8 +1474,10 @@ module pfc_tb;
 
   // Background epoch advances keep the walker sweeping, each after a fresh policy when asked.
   bit keeper_on = 0;
+  bit keeper_running = 0;
 
   task automatic epoch_keeper(int interval, int sources);
+    keeper_running = 1;
     while (keeper_on) begin
       if (sources > 0)
         change_policy(sources);
@@ -1468,6 +1486,7 @@ module pfc_tb;
       for (int i = 0; i < interval && keeper_on; i++)
         @(posedge clk);
     end
+    keeper_running = 0;
   endtask
 
   // LATENCY
@@ -1545,6 +1564,46 @@ module pfc_tb;
   endtask
 
   // ORDER AND BANK CONTENTION
+  // Flows G and F share a bucket and are both stale. G is looked up first and F three times right behind it
+  // on the same port, so the F lookups are queued when G and then F lock the bucket. Only the first F may
+  // be stale. A miss between rounds moves the queue tail, so each entry of the queue takes every place.
+  task automatic stale_queue_rounds(int bank);
+    int pairs [$];
+    int id;
+    int bucket;
+    int port;
+    int stale_before;
+
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 8; round++) begin
+      bucket = top_free_bucket(bank);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 2; k++) begin
+        id = new_flow(bank, bucket, 4, 7'($urandom_range(1)), 7'($urandom_range(63)));
+        pairs.push_back(id);
+        offer_fill(id, flows[id].src, flows[id].dst);
+      end
+    end
+    settle_traffic();
+    change_policy(2);
+    advance_epoch();
+    stale_before = count_stale;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 8; round++) begin
+      port = round / 4;
+      offer_flow(port, pairs[2 * round]);
+      /*verilator unroll_disable*/
+      repeat (3) offer_flow(port, pairs[2 * round + 1]);
+      drain_lookups();
+      offer_random(port, bank);
+      drain_lookups();
+    end
+    if (count_stale - stale_before != 16)
+      fail($sformatf("bank %0d: %0d stale hits in the queued rounds, expected 16", bank, count_stale - stale_before));
+    settle_epoch();
+    check_flows(pairs);
+  endtask
+
   task automatic test_order();
     int   bank_flows [$];
     int   bucket_flows [$];
@@ -1568,7 +1627,7 @@ module pfc_tb;
     // both ports aimed at bank 0 until its queues and the hash stages back up
     saved = population;
     population = bank_flows;
-    stream_bank = 0;
+    stream_bank = '{0, 0};
     stream_start(0, 50, 0);
     ready_low = 0;
     /*verilator unroll_disable*/
@@ -1578,7 +1637,7 @@ module pfc_tb;
         ready_low++;
     end
     stream_stop();
-    stream_bank = -1;
+    stream_bank = '{-1, -1};
     population = saved;
     if (ready_low == 0)
       fail("lookup ports never pushed back while one bank took every lookup");
@@ -1611,6 +1670,11 @@ module pfc_tb;
     drain_lookups();
     settle_epoch();
     check_flows(bucket_flows);
+
+    // lookups queued behind a stale hit of their bucket
+    /*verilator unroll_disable*/
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      stale_queue_rounds(bank);
 
     // a stale burst into one bank, which needs more kept words than the bank has
     /*verilator unroll_disable*/
@@ -1648,6 +1712,86 @@ module pfc_tb;
   endtask
 
   // FILL
+  // Every bank gets an entry in bucket 0 that the next advance makes old, so the walker rewrites its word
+  // first in the sweep. New flows for the same word are then offered a given number of clk cycles after the
+  // advance frame is queued, which moves the fills across the time at which the walker reads and writes the
+  // bucket. The walker is parked at bucket 255 by a finished sweep, and a bucket takes two such rounds, one
+  // for each macro word, before rst_n empties the table again.
+  task automatic sweep_start_fills(int offset);
+    ring_item_t  item;
+    logic [63:0] response;
+    int          old_flows [$];
+    int          new_flows [$];
+    int          waited;
+
+    if (offset % 2 == 0) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      #(CORE_RESET_NS);
+      rst_n = 1'b1;
+      wait_core_open();
+      /*verilator unroll_disable*/
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        bucket_use[bank * 256] = 0;               // the clear pass emptied the bucket
+      advance_epoch();
+      settle_epoch();
+    end
+    /*verilator unroll_disable*/
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      old_flows.push_back(new_flow(bank, 0, 4, 7'($urandom_range(127)), 7'($urandom_range(127))));
+      new_flows.push_back(new_flow(bank, 0, 4, 7'($urandom_range(127)), 7'($urandom_range(127))));
+      offer_fill(old_flows[bank], flows[old_flows[bank]].src, flows[old_flows[bank]].dst);
+    end
+    wait_cycles(60);
+
+    while (ring_commands_done < ring_commands_issued || ring_queue.size() > 0)
+      @(posedge ring_clk);
+    @(posedge ring_clk);
+    #(1.0);
+    fork
+      begin
+        @(posedge ring_clk);
+        #(1.0);
+        item.frame = make_frame(RING_REQUEST, OP_WRITE, 4'd0, seq_expected, REG_EPOCH_ADVANCE, 32'($urandom));
+        item.id = ring_next_id;
+        ring_next_id++;
+        ring_queue.push_back(item);
+      end
+      begin
+        /*verilator unroll_disable*/
+        repeat (offset) @(negedge clk);
+        /*verilator unroll_disable*/
+        foreach (new_flows[i])
+          offer_fill(new_flows[i], flows[new_flows[i]].src, flows[new_flows[i]].dst);
+      end
+    join
+
+    waited = 0;
+    while (!ring_responses.exists(item.id) && waited <= 20) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (!ring_responses.exists(item.id)) begin
+      fail("sweep-start advance got no response");
+    end else begin
+      response = ring_responses[item.id];
+      ring_responses.delete(item.id);
+      if (response[63:62] != RING_DONE)
+        fail($sformatf("sweep-start advance returned status %0d", response[63:62]));
+      judge_write(REG_EPOCH_ADVANCE, item.frame[31:0], response, "sweep-start advance");
+    end
+    settle_traffic();
+    settle_epoch();
+    check_flows(old_flows);
+
+    // A new flow whose matrix read came before the epoch step and whose write came after the walker left
+    // bucket 0 keeps the old epoch, so its next lookup may be stale once.
+    /*verilator unroll_disable*/
+    foreach (new_flows[i])
+      flows[new_flows[i]].stale_open = 1;
+    check_flows(new_flows);
+  endtask
+
   task automatic test_fill();
     int          way_flows [7];
     int          stale_flows [$];
@@ -1814,6 +1958,11 @@ module pfc_tb;
     offer_fill(id, flows[id].src, flows[id].dst);
     settle_traffic();
     check_one(id);
+
+    // fills of bucket 0 around the start of a sweep
+    /*verilator unroll_disable*/
+    for (int offset = 0; offset < 16; offset++)
+      sweep_start_fills(offset);
   endtask
 
   // RING
@@ -1856,6 +2005,17 @@ module pfc_tb;
     if (response[63:62] != RING_ERROR)
       fail($sformatf("reserved op returned status %0d", response[63:62]));
     ring_set_sequence(4'($urandom));
+
+    // a write between the retries of one read leaves the held result for that read
+    ring_exchange(make_frame(RING_REQUEST, OP_READ, 4'd0, 4'($urandom), REG_PARITY_ERRORS, 32'($urandom)), response);
+    if (response[63:62] != RING_RETRY)
+      fail($sformatf("first read of PARITY_ERRORS returned status %0d", response[63:62]));
+    /*verilator unroll_disable*/
+    repeat (20) @(posedge ring_clk);
+    ring_write(REG_MATRIX_DATA + 12'd5, 32'($urandom));
+    ring_exchange(make_frame(RING_REQUEST, OP_READ, 4'd0, 4'($urandom), REG_PARITY_ERRORS, 32'($urandom)), response);
+    if (response[63:62] != RING_DONE || response[31:0] !== 32'd0)
+      fail($sformatf("read of PARITY_ERRORS after a write returned %h, expected done with the held result 0", response));
 
     // responses of other nodes pass unchanged, requests for them lose one hop
     frames.delete();
@@ -2080,6 +2240,51 @@ module pfc_tb;
     check_sample(16);
   endtask
 
+  // ring_rst_n is released just after a ring_clk edge. Set-sequence frames sampled at the first two edges
+  // after it must retry, and those at the third and fourth are done.
+  task automatic ring_release_boundary();
+    ring_item_t  item;
+    int          ids [4];
+    logic [3:0]  numbers [4];
+    logic [63:0] response;
+    int          waited;
+
+    while (ring_commands_done < ring_commands_issued || ring_queue.size() > 0)
+      @(posedge ring_clk);
+    ring_rst_n = 1'b0;
+    #(RING_RESET_NS);
+    @(posedge ring_clk);
+    #(1.0);
+    ring_rst_n = 1'b1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      numbers[i] = 4'($urandom);
+      item.frame = make_frame(RING_REQUEST, OP_SET_SEQUENCE, 4'd0, numbers[i], 12'($urandom), 32'($urandom));
+      item.id = ring_next_id;
+      ids[i] = ring_next_id;
+      ring_next_id++;
+      ring_queue.push_back(item);
+    end
+    waited = 0;
+    while (!ring_responses.exists(ids[3]) && waited <= 20) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      if (!ring_responses.exists(ids[i])) begin
+        fail($sformatf("set-sequence at ring edge %0d after ring_rst_n got no response", i + 1));
+      end else begin
+        response = ring_responses[ids[i]];
+        ring_responses.delete(ids[i]);
+        if (response[63:62] != (i < 2 ? RING_RETRY : RING_DONE))
+          fail($sformatf("set-sequence at ring edge %0d after ring_rst_n returned status %0d, expected %0d",
+                         i + 1, response[63:62], i < 2 ? RING_RETRY : RING_DONE));
+      end
+    end
+    seq_expected = numbers[3];
+  endtask
+
   task automatic tap_reset_in_shift();
     bit unused;
     traffic_for($urandom_range(20, 200));
@@ -2148,12 +2353,14 @@ module pfc_tb;
     /*verilator unroll_disable*/
     for (int offset = 0; offset < 8; offset++)
       ring_reset_in_transfer(offset);
+    ring_release_boundary();
+    ring_write(REG_MATRIX_DATA, 32'($urandom));
     tap_reset_in_shift();
     all_resets_together();
   endtask
 
   // TAP AND MEMORY BIST
-  task automatic run_mbist(input logic [NUM_MACROS-1:0] expected_map, output longint cycles);
+  task automatic run_mbist(input logic [NUM_MACROS-1:0] expected_map, input bit ring_reset, output longint cycles);
     logic [63:0] data;
     logic [63:0] response;
     logic [31:0] status;
@@ -2162,6 +2369,10 @@ module pfc_tb;
 
     drain_lookups();
     tap_load(IR_BYPASS);
+    background_writes = 0;
+    background_violations = 0;
+    background_first = "";
+    background_check = 1;
     tap_load(IR_MBIST);
     start = tap_update_cycle;
     flows_lost();
@@ -2178,6 +2389,24 @@ module pfc_tb;
     if (!status[11])
       fail($sformatf("STATUS %h: memory busy clear during MBIST", status));
 
+    // A read-back waits in the clk domain until the engine is done. ring_rst_n then clears the crossing,
+    // and the STATUS read launched after it must be answered with STATUS and not with the read-back.
+    if (ring_reset) begin
+      ring_exchange(make_frame(RING_REQUEST, OP_READ, 4'd0, 4'($urandom), REG_MATRIX_READ | 12'($urandom_range(2047)),
+                               32'($urandom)), response);
+      if (response[63:62] != RING_RETRY)
+        fail($sformatf("MATRIX_READ during MBIST returned status %0d", response[63:62]));
+      /*verilator unroll_disable*/
+      repeat (10) @(posedge ring_clk);
+      ring_rst_n = 1'b0;
+      #(RING_RESET_NS);
+      ring_rst_n = 1'b1;
+      ring_set_sequence(4'($urandom));
+      ring_exchange(make_frame(RING_REQUEST, OP_READ, 4'd0, 4'($urandom), REG_STATUS, 32'($urandom)), response);
+      if (response[63:62] != RING_RETRY)
+        fail($sformatf("STATUS read after ring_rst_n during MBIST returned status %0d", response[63:62]));
+    end
+
     done = 0;
     while (!done) begin
       tap_idle(20);
@@ -2191,6 +2420,7 @@ module pfc_tb;
         bist_closed = 0;                          // an earlier end than this is caught by the length check
     end
     bist_closed = 0;
+    background_check = 0;
     cycles = cycle - start;
     $display("MBIST from cycle %0d seen done at cycle %0d: fail %b map %b", start, cycle, data[MBIST_BITS - 2], data[NUM_MACROS - 1:0]);
     if (cycles < 20000)
@@ -2198,7 +2428,34 @@ module pfc_tb;
     if (data[MBIST_BITS - 2] !== (expected_map != 0) || data[NUM_MACROS - 1:0] !== expected_map)
       fail($sformatf("MBIST fail %b map %b, expected fail %b map %b",
                      data[MBIST_BITS - 2], data[NUM_MACROS - 1:0], expected_map != 0, expected_map));
+    if (background_violations != 0)
+      fail($sformatf("%0d MBIST writes break the background rule, first: %s", background_violations, background_first));
+    if (background_writes != MBIST_WRITES)
+      fail($sformatf("%0d SRAM writes during MBIST, expected %0d", background_writes, MBIST_WRITES));
+    if (ring_reset) begin
+      read_status(status);
+      if (!status[10] || status[11])
+        fail($sformatf("STATUS %h after MBIST and ring_rst_n: init not done or memory busy", status));
+    end
     drain_lookups();
+  endtask
+
+  // Counts clk edges from a release of rst_n between edges to the first edge at which both lookup ports are open.
+  task automatic core_release_edges(input logic [3:0] code, output int edges);
+    tap_load(code);
+    drain_lookups();
+    @(negedge clk);
+    rst_n = 1'b0;
+    #(CORE_RESET_NS);
+    @(negedge clk);
+    rst_n = 1'b1;
+    edges = 0;
+    /*verilator unroll_disable*/
+    while (lkp_ready !== 2'b11 && edges <= INIT_MAX_CYCLES) begin
+      @(posedge clk);
+      edges++;
+    end
+    $display("IR %b: lookup ports open at edge %0d after the release of rst_n", code, edges);
   endtask
 
   task automatic test_tap_bist();
@@ -2207,6 +2464,9 @@ module pfc_tb;
     int          stuck_macro;
     int          short_macro;
     longint      cycles;
+    int          release_edges;
+    int          unused_code_edges;
+    int          scan_edges;
     logic [NUM_MACROS-1:0] expected_map;
 
     bring_up();
@@ -2256,20 +2516,28 @@ module pfc_tb;
     expected_map = '0;
     expected_map[stuck_macro] = 1'b1;
     expected_map[short_macro] = 1'b1;
-    run_mbist(expected_map, cycles);
+    run_mbist(expected_map, 1, cycles);
 
     clear_faults();
-    run_mbist('0, cycles);
+    run_mbist('0, 0, cycles);
     $display("FIGURE mbist_cycles %0d", cycles);
     if (cycles >= MBIST_CYCLE_LIMIT)
       fail($sformatf("MBIST took %0d cycles, limit %0d", cycles, MBIST_CYCLE_LIMIT));
 
-    // the test protocol resets the core before functional traffic
+    // The test protocol resets the core before functional traffic. Test mode bypasses the reset
+    // synchronizers, so only SCAN_MODE may open the ports earlier, and by exactly their delay.
+    core_release_edges(IR_IDCODE, release_edges);
+    core_release_edges(4'b1101, unused_code_edges);
+    core_release_edges(IR_SCAN_MODE, scan_edges);
+
+    // The readies load one edge after initialization done, and the bench sees a flop one edge after it loads.
+    if (release_edges != INIT_DONE_EDGE + 2)
+      fail($sformatf("rst_n under IDCODE opened the ports at edge %0d, expected %0d", release_edges, INIT_DONE_EDGE + 2));
+    if (unused_code_edges != release_edges)
+      fail($sformatf("rst_n under IR 1101 opened the ports at edge %0d, under IDCODE at %0d", unused_code_edges, release_edges));
+    if (scan_edges != release_edges - SYNC_EDGES)
+      fail($sformatf("rst_n under SCAN_MODE opened the ports at edge %0d, expected %0d", scan_edges, release_edges - SYNC_EDGES));
     tap_load(IR_IDCODE);
-    #(real'($urandom_range(5000)) / 1000.0);
-    rst_n = 1'b0;
-    #(CORE_RESET_NS);
-    rst_n = 1'b1;
     wait_core_open();
     check_sample(8);
     program_policy(2);
@@ -2281,6 +2549,31 @@ module pfc_tb;
   endtask
 
   // WORKLOADS
+  // Each port sends misses to its own bank in every cycle, so those two banks are never idle and the walker
+  // advances there on its credit alone.
+  task automatic sweep_under_load(int bank0, int bank1);
+    logic [31:0] status;
+    longint      start;
+    longint      cycles;
+
+    stream_bank = '{bank0, bank1};
+    stream_start(0, 0, 0);
+    wait_cycles(50);
+    advance_epoch();
+    start = cycle;
+    read_status(status);
+    /*verilator unroll_disable*/
+    while ((status[8] || status[9]) && cycle < start + SWEEP_CREDIT_CYCLES + SWEEP_MARGIN_CYCLES)
+      read_status(status);
+    cycles = cycle - start;
+    stream_stop();
+    stream_bank = '{-1, -1};
+    $display("sweep with banks %0d and %0d loaded: %0d cycles from the advance", bank0, bank1, cycles);
+    if (status[8] || status[9] || cycles > SWEEP_CREDIT_CYCLES + SWEEP_MARGIN_CYCLES)
+      fail($sformatf("sweep with banks %0d and %0d loaded still running after %0d cycles", bank0, bank1, cycles));
+    settle_epoch();
+  endtask
+
   task automatic test_sustained();
     longint figure;
     int     stale_before;
@@ -2314,6 +2607,14 @@ module pfc_tb;
     drain_lookups();
     wait_cycles(400);
     settle_epoch();
+    check_sample(64);
+
+    // walker credit
+    while (keeper_running)
+      @(posedge clk);
+    settle_epoch();
+    sweep_under_load(0, 1);
+    sweep_under_load(2, 3);
     check_sample(64);
   endtask
 

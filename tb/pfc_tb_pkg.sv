@@ -47,4 +47,57 @@ package pfc_tb_pkg;
     fault_generation++;
   endfunction
 
+  // MBIST WRITE CHECK
+  // While background_check is set the SRAM models hold every write to the background rule: the word is one
+  // of the nine backgrounds or its inverse, and every macro of one width writes the same word at one edge.
+  bit           background_check = 0;
+  int           background_writes = 0;
+  int           background_violations = 0;
+  string        background_first = "";
+  realtime      background_time [2] = '{-1.0, -1.0};
+  logic [255:0] background_word [2];
+  logic [255:0] backgrounds [9];
+  bit           backgrounds_made = 0;
+
+  function automatic void make_backgrounds();
+    for (int pattern = 0; pattern < 9; pattern++) begin
+      for (int i = 0; i < 256; i++)
+        backgrounds[pattern][i] = pattern == 0 ? 1'b0 : i[pattern - 1];
+    end
+    backgrounds_made = 1;
+  endfunction
+
+  function automatic void check_mbist_write(int width, logic [255:0] word, string path, realtime now);
+    logic [255:0] mask;
+    int           group;
+    bit           found;
+    if (!background_check)
+      return;
+    if (!backgrounds_made)
+      make_backgrounds();
+    background_writes++;
+    mask = width >= 256 ? '1 : {128'd0, {128{1'b1}}};
+    word = word & mask;
+    found = 0;
+    for (int pattern = 0; pattern < 9; pattern++) begin
+      if (word == (backgrounds[pattern] & mask) || word == (~backgrounds[pattern] & mask))
+        found = 1;
+    end
+    group = width >= 256 ? 1 : 0;
+    if (!found) begin
+      background_violations++;
+      if (background_first == "")
+        background_first = $sformatf("%s wrote %h, which is no background", path, word);
+    end
+    if (background_time[group] != now) begin
+      background_time[group] = now;
+      background_word[group] = word;
+    end else if (word != background_word[group]) begin
+      background_violations++;
+      if (background_first == "")
+        background_first = $sformatf("%s wrote %h while another macro of its width wrote %h", path, word,
+                                     background_word[group]);
+    end
+  endfunction
+
 endpackage

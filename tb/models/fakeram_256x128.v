@@ -89,6 +89,7 @@ module fakeram_256x128
          else if (we_in)
          begin
             mem[addr_in] <= stored_word(wd_in, addr_in);
+            pfc_tb_pkg::check_mbist_write(BITS, 256'(wd_in), own_path, $realtime);
          end
          rd_out <= read_word(mem[addr_in], addr_in);
       end
