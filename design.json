@@ -95,7 +95,8 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/interface.sdc"
     ]
   },
   "goal": {

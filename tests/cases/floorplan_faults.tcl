@@ -1,5 +1,3 @@
-# A placed database with four floorplan faults, for scripts/check_floorplan.tcl to reject.
-
 read_db build/flow/3_2_place.odb
 set block [ord::get_db_block]
 

@@ -1,5 +1,3 @@
-# A stitched database and chain list with scan faults, for scripts/check_scan.tcl to reject.
-
 read_db build/flow/3_3_scan.odb
 set block [ord::get_db_block]
 
@@ -20,7 +18,17 @@ set plain {}
 dict for {chain elements} $chains {
   if {[lsearch -index 1 $elements lockup] < 0} { lappend plain $chain }
 }
-lassign $plain shuffled_chain short_chain enable_chain listed_chain
+set stage_chain ""
+foreach chain $plain {
+  set names [lmap element [dict get $chains $chain] { [lindex $element 0] getName }]
+  set stage_index [lsearch -regexp $names {\.meta(\\\[\d+\\\])?_reg$}]
+  if {$stage_index >= 0} {
+    set stage_chain $chain
+    break
+  }
+}
+if {$stage_chain eq ""} { error "no chain of one clock holds a synchronizer first stage" }
+lassign [lsearch -all -inline -not -exact $plain $stage_chain] target_chain shuffled_chain short_chain enable_chain listed_chain
 
 proc flop_output {inst} { [$inst findITerm QN] getNet }
 
@@ -81,18 +89,13 @@ reconnect [$flop findITerm SE] $loose
 reconnect [[scan_out_gate $enable_chain] findITerm B] $loose
 
 # CHAIN ON A SYNCHRONIZER
-# The first synchronizer first stage is taken out of its chain and put at the end of
-# another chain of one clock.
-dict for {chain elements} $chains {
-  set index [lsearch -regexp [lmap element $elements { [lindex $element 0] getName }] {\.meta(\\\[\d+\\\])?_reg$}]
-  if {$index >= 0} break
-}
-set stage [lindex $elements $index 0]
-set following [lindex $elements $index+1 0]
+# A synchronizer first stage is taken out of its chain and put at the end of another.
+set elements [dict get $chains $stage_chain]
+set stage [lindex $elements $stage_index 0]
+set following [lindex $elements $stage_index+1 0]
 reconnect [$following findITerm SI] [[$stage findITerm SI] getNet]
-set target [lindex [lsearch -all -inline -not -exact [lrange $plain 3 end] $chain] 0]
-reconnect [$stage findITerm SI] [flop_output [lindex [dict get $chains $target] end 0]]
-reconnect [[scan_out_gate $target] findITerm A] [flop_output $stage]
+reconnect [$stage findITerm SI] [flop_output [lindex [dict get $chains $target_chain] end 0]]
+reconnect [[scan_out_gate $target_chain] findITerm A] [flop_output $stage]
 
 write_db build/flow/faults/scan_faults.odb
 

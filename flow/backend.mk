@@ -1,0 +1,52 @@
+# BACK-END STAGES
+# Keys follow the same rule as the stages before placement.
+SHIFT_SDC := constraints/shift.sdc constraints/interface.sdc
+export SHIFT_SDC
+
+SCAN_STITCH_KEY := $(call digest,flow/scan_stitch.tcl,$(PLACE_KEY))
+CTS_KEY := $(call digest,flow/cts.tcl flow/corners.tcl $(FLOW_SDC),$(SCAN_STITCH_KEY))
+SHIFT_KEY := $(call digest,flow/shift_hold.tcl $(SHIFT_SDC),$(CTS_KEY))
+ROUTE_KEY := $(call digest,flow/route.tcl,$(SHIFT_KEY))
+FINAL_KEY := $(call digest,flow/finish.tcl,$(ROUTE_KEY))
+
+.PHONY: scan cts route final check-scan check-scan-bad
+
+scan: $(STAMPS)/3_3_scan.$(SCAN_STITCH_KEY)
+cts: $(STAMPS)/4_3_shift.$(SHIFT_KEY)
+route: $(STAMPS)/5_route.$(ROUTE_KEY)
+final: $(STAMPS)/6_final.$(FINAL_KEY)
+
+$(STAMPS)/3_3_scan.$(SCAN_STITCH_KEY): $(STAMPS)/3_2_place.$(PLACE_KEY)
+	$(call stage,3_3_scan,$(OPENROAD) flow/scan_stitch.tcl)
+
+$(STAMPS)/4_1_cts.$(CTS_KEY): $(STAMPS)/3_3_scan.$(SCAN_STITCH_KEY)
+	$(call stage,4_1_cts,$(OPENROAD) flow/cts.tcl)
+
+$(STAMPS)/4_3_shift.$(SHIFT_KEY): $(STAMPS)/4_1_cts.$(CTS_KEY)
+	$(call stage,4_3_shift,$(OPENROAD) flow/shift_hold.tcl)
+
+$(STAMPS)/5_route.$(ROUTE_KEY): $(STAMPS)/4_3_shift.$(SHIFT_KEY)
+	$(call stage,5_route,$(OPENROAD) flow/route.tcl)
+
+$(STAMPS)/6_final.$(FINAL_KEY): $(STAMPS)/5_route.$(ROUTE_KEY)
+	$(call stage,6_final,$(OPENROAD) flow/finish.tcl)
+
+# SCAN CHECK
+# Chains of the routed block, against the chain list of the test protocol.
+check-scan: $(STAMPS)/6_final.$(FINAL_KEY)
+	@DB=$(BUILD)/6_final.odb CHAINS=$(BUILD)/scan_chains.txt $(OPENROAD) scripts/check_scan.tcl > $(LOGS)/check_scan.log 2>&1; status=$$?; \
+	grep -h "^FAIL\|^checked\|^chains\|^scan flops\|^lockup\|^order\|^stitching\|^note" $(LOGS)/check_scan.log | head -n 40; \
+	grep -q "^checked 16 chains, 0 failures" $(LOGS)/check_scan.log && exit $$status || exit 1
+
+# The check must reject the stitched block with the faults of tests/cases/scan_faults.tcl.
+check-scan-bad: $(STAMPS)/3_3_scan.$(SCAN_STITCH_KEY)
+	@mkdir -p $(BUILD)/faults
+	@$(OPENROAD) tests/cases/scan_faults.tcl > $(LOGS)/scan_faults.log 2>&1 || { tail -n 20 $(LOGS)/scan_faults.log; exit 1; }
+	@DB=$(BUILD)/faults/scan_faults.odb CHAINS=$(BUILD)/faults/scan_faults_chains.txt $(OPENROAD) scripts/check_scan.tcl > $(LOGS)/check_scan_bad.log 2>&1; \
+	status=$$?; grep -h "^FAIL\|^checked" $(LOGS)/check_scan_bad.log | head -n 40; \
+	for expected in "times the nearest-neighbour tour" "stitching is" "with no lockup latch" "on no chain" "apart" \
+	    "takes SE from elsewhere" "is not gated by scan_en" "chain list differs from chain" "ends on synchronizer first stage"; do \
+	  grep -q "$$expected" $(LOGS)/check_scan_bad.log || { echo "check-scan-bad: not caught: $$expected"; exit 1; }; \
+	done; \
+	test $$status -ne 0 || { echo "check-scan-bad: the check passed a faulty chain set"; exit 1; }; \
+	echo "check-scan-bad: every fault caught"

@@ -1,0 +1,260 @@
+set platform $::env(PLATFORM_DIR)
+set out $::env(OUT_DIR)
+
+read_db $out/3_3_scan.odb
+source [file dirname [info script]]/corners.tcl
+foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
+source $platform/setRC.tcl
+# The platform figure for clock wire is 51 ohm/um. The tree runs on M5 and above, at 19.
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
+set_routing_layers -signal M2-M7 -clock M5-M7
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which arrives well before the
+# registers around them. The pins are taken off here and joined to the register tree
+# once it is built.
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "macro [$inst getName] has no clock" }
+  lappend macros $inst
+  $pin disconnect
+}
+
+# CLOCK TREES
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -sink_clustering_enable -apply_ndr root_only -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+
+# CLOCK PATHS
+# The clock port and the first clock gate above a register.
+proc clock_source {register} {
+  set gate ""
+  set net [[$register findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { return [list [$bterm getName] $gate] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {$gate eq ""} { set gate $inst }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [list "" $gate]
+}
+
+proc arrival {iterm} {
+  get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+set clk_registers [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} continue
+  if {[$inst findITerm CLK] eq "NULL" || [string match ICG* [$master getName]]} continue
+  lassign [clock_source $inst] port gate
+  if {$port eq "clk"} { dict set clk_registers $inst $gate }
+}
+
+# GATED BRANCHES
+# The tree builder balances the branches behind clock gates only coarsely against the
+# free-running registers. A gate whose registers arrive early at the slow corner gets a
+# buffer ahead of its clock input, one more in each round while it is still more than
+# half a buffer early against the median of the free-running registers. The buffer delay
+# is taken as 30 ps until the first round has measured it.
+set step 30.0
+set delay_buffers {}
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  set free {}
+  set by_gate [dict create]
+  dict for {register gate} $clk_registers {
+    set time [arrival [$register findITerm CLK]]
+    if {$time eq ""} continue
+    if {$gate eq ""} {
+      lappend free $time
+    } else {
+      dict lappend by_gate $gate $time
+    }
+  }
+  set target [lindex [lsort -real $free] [expr {[llength $free] / 2}]]
+  if {[llength $delay_buffers]} {
+    set step [mean [lmap buffer $delay_buffers { expr {[arrival [$buffer findITerm Y]] - [arrival [$buffer findITerm A]]} }]]
+  }
+
+  set inserted 0
+  set worst 0
+  dict for {gate times} $by_gate {
+    set early [expr {$target - [mean $times]}]
+    set worst [expr {max($worst, $early)}]
+    if {$early < $step / 2} continue
+    set name "[string map {\\ {} [ _ ] _ . _} [$gate getName]]_delay_$round"
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins -of_objects [get_cells [$gate getName]] -filter "name == CLK"] \
+      -buffer_name $name -net_name ${name}_clk
+    lappend delay_buffers [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    incr inserted
+  }
+  puts [format "gated branches, round %d: free registers at %.0f ps, gates up to %.0f ps early, %d buffers of %.0f ps" \
+    $round $target $worst $inserted $step]
+  if {!$inserted} break
+}
+
+# SRAM BRANCHES
+# Each macro gets its own clock buffer beside its clock pin. Its input is moved along the
+# free-running tree near the macro until the macro is 20 to 50 ps ahead of the mean of
+# its input registers, aiming at 35. The registers behind the write data gate count too,
+# since they meet the macro at its data pins.
+proc input_registers {macro} {
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm A] getNet]
+        continue
+      }
+      if {[[$inst getMaster] isSequential] && $inst ni $registers} { lappend registers $inst }
+      break
+    }
+  }
+  return $registers
+}
+
+# free-running buffer outputs of the clk tree
+set tree_outputs {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    lappend tree_outputs $output
+    lappend nets [$output getNet]
+  }
+}
+
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set search_radius [expr {60 * $dbu}]
+set offsets {}
+set report {}
+foreach macro $macros {
+  set registers [input_registers $macro]
+  if {![llength $registers]} { error "no input register found for [$macro getName]" }
+  set clock_pin [$macro findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+
+  set name "[string map {\\ {} [ _ ] _ . _} [$macro getName]]_clock"
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] ${name}_buffer]
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block $name]
+  $branch setSigType CLOCK
+  [$buffer findITerm Y] connect $branch
+  $clock_pin connect $branch
+  set input [$buffer findITerm A]
+
+  # The delay from the tap to the macro pin is first taken as the mean of those measured
+  # on earlier macros, then as measured on the last try. The best of four tries stays.
+  set offset [expr {[llength $offsets] ? [mean $offsets] : 2 * $step}]
+  set tried {}
+  set best_early -inf
+  for {set try 1} {$try <= 4} {incr try} {
+    set mean_arrival [mean [lmap register $registers { arrival [$register findITerm CLK] }]]
+    set choice ""
+    set choice_error inf
+    foreach output $tree_outputs {
+      if {$output in $tried} continue
+      lassign [$output getAvgXY] found x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $search_radius} continue
+      set error [expr {abs($mean_arrival - [arrival $output] - $offset - 35)}]
+      if {$error < $choice_error} {
+        set choice $output
+        set choice_error $error
+      }
+    }
+    if {$choice eq ""} break
+    lappend tried $choice
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect [$choice getNet]
+    estimate_parasitics -placement
+    set early [expr {[mean [lmap register $registers { arrival [$register findITerm CLK] }]] - [arrival $clock_pin]}]
+    set offset [expr {[arrival $clock_pin] - [arrival $choice]}]
+    lappend offsets $offset
+    if {abs($early - 35) < abs($best_early - 35)} {
+      set best $choice
+      set best_early $early
+    }
+    if {$early >= 20 && $early <= 50} break
+  }
+  if {![llength $tried]} { error "no free-running clock buffer within reach of [$macro getName]" }
+  if {[$input getNet] ne [$best getNet]} {
+    $input disconnect
+    $input connect [$best getNet]
+    estimate_parasitics -placement
+  }
+  lappend report [list $macro $registers [[$best getInst] getName]]
+}
+
+# The last moves shift the earlier macros a little, so all are measured again.
+foreach entry $report {
+  lassign $entry macro registers tap
+  set early [expr {[mean [lmap register $registers { arrival [$register findITerm CLK] }]] - [arrival [$macro findITerm clk]]}]
+  puts [format "sram clock: %-50s from %-28s %.0f ps ahead of %d registers" \
+    [string map {\\ {}} [$macro getName]] $tap $early [llength $registers]]
+}
+
+# LEGALIZE
+detailed_placement
+optimize_mirroring
+write_db $out/4_1_clock_tree.odb
+
+# TIMING REPAIR
+# Port budgets follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $out/4_2_cts_repair.odb
+
+# REPORTS
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  puts [format "clock tree %s: setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+report_clock_skew
+report_clock_latency -clocks clk
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_cell_usage
+report_design_area

@@ -1,0 +1,179 @@
+set platform $::env(PLATFORM_DIR)
+set out $::env(OUT_DIR)
+
+# DESIGN
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_256x256.lef
+source [file dirname [info script]]/libraries.tcl
+read_verilog $out/1_synth.v
+link_design pfc_top
+
+# OUTLINE
+# Core of 3186 sites by 1274 rows, with 40 sites and 8 rows of margin to the die. The size
+# comes from the placed cell area at RTL freeze (about 13,900 um2) and the macros (16,822 um2)
+# at 52% utilization, 2:1 with the long side north to south.
+set margin 2.16
+set core_width 172.044
+set core_height 343.98
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+# MACROS
+set block [ord::get_db_block]
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  # The flat name escapes the generate index (bank\[1\].u_bank...).
+  if {[regexp {^bank\\?\[(\d+)\\?\]\.u_bank\.u_mem_(lo|hi)\..*u_macro$} $name -> bank half]} {
+    dict set macros bank$bank.$half $inst
+  } elseif {[regexp {^u_rule_matrix\..*u_macro$} $name]} {
+    dict set macros matrix_lookup $inst
+  } elseif {[regexp {^u_walker\..*u_macro$} $name]} {
+    dict set macros matrix_walker $inst
+  } else {
+    error "macro $name has no place in the floorplan"
+  }
+}
+if {[dict size $macros] != 10} {
+  error "found [dict size $macros] of the ten macros: [dict keys $macros]"
+}
+
+# Bank macro pins are on their west edge, clock pin at the top. Each bank's low macro is
+# mirrored so that the pins of its pair face the channel between them, and the north band
+# is flipped so that every clock pin faces the middle band.
+set bank_width 16.72
+set matrix_width 33.25
+set macro_height 84.0
+set bank_channel 16.0
+set matrix_channel 12.0
+set north [expr {$core_top - $macro_height}]
+set south $core_bottom
+set matrix_x [expr {$core_right - $matrix_width}]
+set bank_x(0.lo) $core_left
+set bank_x(0.hi) [expr {$core_left + $bank_width + $bank_channel}]
+set bank_x(1.hi) [expr {$matrix_x - $matrix_channel - $bank_width}]
+set bank_x(1.lo) [expr {$bank_x(1.hi) - $bank_channel - $bank_width}]
+
+proc place_array {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+foreach {bank column y lo_orient hi_orient} {
+  0 0 north R180 MX
+  1 1 north R180 MX
+  2 0 south MY R0
+  3 1 south MY R0
+} {
+  place_array [dict get $macros bank$bank.lo] $bank_x($column.lo) [set $y] $lo_orient
+  place_array [dict get $macros bank$bank.hi] $bank_x($column.hi) [set $y] $hi_orient
+}
+place_array [dict get $macros matrix_lookup] $matrix_x $north MX
+place_array [dict get $macros matrix_walker] $matrix_x $south R0
+
+# KEEP-OUTS
+# Rows are cut one site ring (1.08 um) away from every macro. The slot between the backs
+# of bank 0 and bank 1 (and of banks 2 and 3) has no pins and is a dead end for logic, so
+# its rows are removed. The global placer ignores missing rows, so each keep-out also gets
+# a hard placement blockage.
+set halo 1.08
+set dbu [$block getDbUnitsPerMicron]
+proc block_area {x0 y0 x1 y1} {
+  set dbu $::dbu
+  odb::dbBlockage_create [ord::get_db_block] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
+cut_rows -halo_width_x $halo -halo_width_y $halo
+dict for {key inst} $macros {
+  set box [$inst getBBox]
+  block_area [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
+    [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]
+}
+
+set slot_left [expr {$bank_x(0.hi) + $bank_width}]
+set slot_right $bank_x(1.lo)
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= round($slot_left * $dbu) && [$box xMax] <= round($slot_right * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+foreach y [list $north $south] {
+  block_area $slot_left $y $slot_right [expr {$y + $macro_height}]
+}
+
+# TAPS
+tapcell -distance 25 -halo_width_x $halo -halo_width_y $halo \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# PINS
+# Signal pins lie on the die edge beside the middle band, on M4 and M6, which run east to
+# west. Bus bits go in index order, and desc_out[i] sits level with desc_in[i].
+proc ports_of {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} { lappend matched [$bterm getName] }
+    }
+    if {![llength $matched]} { error "no port matches $pattern" }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}
+
+# Place the pins one per $tracks tracks, north to south, centered on $center.
+proc place_column {names side layer tracks center} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[[ord::get_db_block] findTrackGrid $tech_layer] getGridY] first second
+  set offset [expr {$first / double($dbu)}]
+  set pitch [expr {($second - $first) / double($dbu)}]
+  set width [expr {[$tech_layer getWidth] / double($dbu)}]
+  set die [[ord::get_db_block] getDieArea]
+  set length 0.2
+  set x [expr {$side eq "west" ? [$die xMin] / double($dbu) + $length / 2 : [$die xMax] / double($dbu) - $length / 2}]
+  set step [expr {$tracks * $pitch}]
+  set top [expr {$center + $step * ([llength $names] - 1) / 2.0}]
+  set y [expr {$offset + round(($top - $offset) / $pitch) * $pitch}]
+  foreach name $names {
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+      -pin_size [list $length $width] -force_to_die_boundary
+    set y [expr {$y - $step}]
+  }
+}
+
+set band_low [expr {$south + $macro_height}]
+set band_high $north
+set band_middle [expr {($band_low + $band_high) / 2}]
+
+# descriptor bus on M6, one pin per four tracks (0.256 um)
+place_column [ports_of {desc_in_valid desc_in_data*}] west M6 4 $band_middle
+place_column [ports_of {desc_out_valid desc_out_data*}] east M6 4 $band_middle
+
+# lookup and result 0 north of the clock, 1 south of it, one pin per three M4 tracks
+set west [ports_of {lkp0_valid lkp0_ready lkp0_tag* lkp0_key* res0_* clk rst_n lkp1_valid lkp1_ready lkp1_tag* lkp1_key* res1_*}]
+place_column $west west M4 3 $band_middle
+
+# fill, ring, scan and TAP spread over the east edge
+set east [ports_of {fill_* ring_clk ring_rst_n ring_in_* ring_out_* scan_en scan_in* scan_out* tck tms tdi tdo trst_n}]
+set east_tracks [expr {int(($band_high - $band_low - 4.0) / [llength $east] / 0.048)}] ;# M4 pitch
+place_column $east east M4 $east_tracks $band_middle
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { error "port [$bterm getName] is not placed" }
+}
+
+write_db $out/2_1_floorplan.odb

@@ -1,0 +1,74 @@
+Runs
+====
+
+Timing is the functional mode at SS with ideal clocks and placement parasitics
+until the clock tree is built. Congestion is the global placer's weighted
+estimate (target 1.01) until global routing runs. Area counts cells, taps and
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Congestion
+     - DRC
+     - Area
+     - Record
+   * - First full RTL, planned outline
+     - Detailed placement
+     - -274 ps
+     - -322 ns
+     - not run
+     - 1.26
+     - not run
+     - 29,433 um2 (64%)
+     - place_first_rtl.rst
+   * - Early constraint check
+     - Global placement
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - early_constraints.rst
+   * - Second full RTL, outline of the specification
+     - Detailed placement
+     - -162 ps
+     - -20.3 ns
+     - not run
+     - 1.06
+     - not run
+     - 30,522 um2 (66%)
+     - place_second_rtl.rst
+   * - scan_en free and timed in the flow
+     - Detailed placement
+     - -2,393 ps
+     - -19,000 ns
+     - not run
+     - 1.10
+     - not run
+     - 30,715 um2 (66%)
+     - place_second_rtl.rst
+   * - scan_en and test_mode free and cut in the flow
+     - Detailed placement
+     - -183 ps
+     - -25.7 ns
+     - not run
+     - 1.08
+     - not run
+     - 30,729 um2 (66.5%)
+     - place_second_rtl.rst
+   * - Scan stitch, clock tree and routing trial on the second placement
+     - Detailed routing, stopped in its first iteration
+     - -144 ps (global route)
+     - -239 ns
+     - +5.0 ps SS, +5.0 ps FF
+     - no overflow in global routing
+     - 45 DRT-0255 errors
+     - not measured
+     - scan_cts_first_pass.rst
