@@ -92,12 +92,8 @@ module pfc_bank #(
     WALK_WRITE
   } walk_state_t;
 
-  function automatic logic [63:0] with_parity(input logic [62:0] body);
-    return {^body, body};
-  endfunction
-
   // STATE SEEN BY THE ARBITER
-  logic [KEPT-1:0]      kept_busy;                  // reserved at grant, also the lookup locks
+  logic [KEPT-1:0]      kept_busy;                  // reserved or held, also the lookup locks
   logic [KEPT-1:0]      kept_write;                 // write-back recorded, write not yet granted
   logic [7:0]           kept_bucket [KEPT];
   logic [127:0]         kept_word   [KEPT];
@@ -496,18 +492,24 @@ module pfc_bank #(
 
   // FOUR-WAY COMPARE
   // Only narrow registers load straight from the macro outputs: the bank result,
-  // the stale request, the kept-word release and the walker flags. Wide words
-  // are captured as read and sorted out one edge later.
+  // the stale request, the kept-word hold and the walker flags. Wide words are
+  // captured as read and sorted out one edge later.
   logic [63:0] entry [4];
   logic [3:0]  lower_parity;
   logic [3:0]  upper_parity;
   logic [3:0]  parity_good;
   logic [3:0]  parity_bad;
+  logic [3:0]  sig_match;                         // valid and same signature
+  logic [3:0]  sig_parity;                        // upper half agrees with p2_sig
   logic [3:0]  way_hit;
   logic [3:0]  way_first;                         // lowest hitting way, one-hot
   logic [3:0]  way_free;
   logic [3:0]  way_old;
+  logic        hit_low;
+  logic        hit_high;
   logic        hit_any;
+  logic        stale_low;
+  logic        stale_high;
   logic        stale;
 
   assign entry[0] = rdata_lo[63:0];
@@ -522,24 +524,36 @@ module pfc_bank #(
       lower_parity[w] = ^entry[w][31:0];
       upper_parity[w] = ^entry[w][63:32];
       parity_good[w] = (lower_parity[w] == upper_parity[w]);
-      way_hit[w] = entry[w][62] && (upper_parity[w] == p2_sig_parity) && (entry[w][31:0] == p2_sig);
+      sig_match[w] = entry[w][62] && !(|(entry[w][31:0] ^ p2_sig));
+      sig_parity[w] = !(^{entry[w][63:32], p2_sig_parity});
+      way_hit[w] = sig_match[w] && sig_parity[w];
       way_free[w] = !entry[w][62] || !parity_good[w];
       way_old[w] = (entry[w][57:50] != epoch);
     end
   end
 
+  // The parity sums arrive last, so the hit, stale and data selects are built
+  // as pairs of ways with the parity as the final select.
   assign parity_bad = ~parity_good;
   assign way_first[0] = way_hit[0];
   assign way_first[1] = way_hit[1] && !way_hit[0];
-  assign way_first[2] = way_hit[2] && !(|way_hit[1:0]);
-  assign way_first[3] = way_hit[3] && !(|way_hit[2:0]);
-  assign hit_any = |way_hit;
-  assign stale = |(way_first & way_old);
+  assign way_first[2] = way_hit[2] && !hit_low;
+  assign way_first[3] = way_hit[3] && !way_hit[2] && !hit_low;
+  assign hit_low = way_hit[0] || way_hit[1];
+  assign hit_high = way_hit[2] || way_hit[3];
+  assign hit_any = hit_low || hit_high;
+  assign stale_low = way_hit[0] ? way_old[0] : (way_hit[1] && way_old[1]);
+  assign stale_high = way_hit[2] ? way_old[2] : (way_hit[3] && way_old[3]);
+  assign stale = hit_low ? stale_low : stale_high;
 
   logic         compare_lookup;
   logic         compare_fill;
   logic         compare_walk;
   logic         stale_push;
+  logic [17:0]  way_fields [4];                   // verdict, destination and source group
+  logic [17:0]  fields_low;
+  logic [17:0]  fields_high;
+  logic [17:0]  hit_fields;
   logic [3:0]   hit_verdict;                      // zero on a miss
   logic [6:0]   hit_src;
   logic [6:0]   hit_dst;
@@ -550,17 +564,17 @@ module pfc_bank #(
   assign stale_push = compare_lookup && stale;
 
   always_comb begin
-    hit_verdict = '0;
-    hit_src = '0;
-    hit_dst = '0;
     for (int w = 0; w < 4; w++) begin
-      if (way_first[w]) begin
-        hit_verdict = hit_verdict | entry[w][49:46];
-        hit_src = hit_src | entry[w][38:32];
-        hit_dst = hit_dst | entry[w][45:39];
-      end
+      way_fields[w] = entry[w][49:32];
     end
   end
+
+  assign fields_low = way_hit[0] ? way_fields[0] : way_fields[1];
+  assign fields_high = way_hit[2] ? way_fields[2] : way_fields[3];
+  assign hit_fields = hit_low ? fields_low : fields_high;
+  assign hit_verdict = hit_any ? hit_fields[17:14] : 4'd0;
+  assign hit_dst = hit_fields[13:7];
+  assign hit_src = hit_fields[6:0];
 
   // BANK RESULT REGISTER
   always_ff @(posedge clk) begin
@@ -631,26 +645,47 @@ module pfc_bank #(
   // entry is built into the word on its way to the SRAM. The parity of the
   // unchanged fields is kept with the word, so neither the write-back nor the
   // write data path carries a wide XOR tree.
-  // A current hit or a miss frees its kept word straight from the compare,
-  // because the lock rules release it at that edge.
   logic merge_parity;
   logic keep_parity;
 
   assign merge_parity = kept_flow_parity[wb_kept] ^ (^{1'b1, wb_epoch, wb_verdict});
   assign keep_parity = ^read_entry[read_way][45:0];
 
+  // A stale hit holds its kept word until its write is granted. The hold is
+  // recorded one edge after the compare from keep_load, which covers the cycle
+  // in between, so a current hit or a miss still frees its word at the compare
+  // and the stale decision loads only keep_load.
+  logic [KEPT-1:0] kept_reserved;
+  logic [KEPT-1:0] kept_held;
+  logic [KEPT-1:0] kept_compared;
+  logic [KEPT-1:0] kept_compared_q;
+
+  always_comb begin
+    for (int k = 0; k < KEPT; k++) begin
+      kept_compared[k] = compare_lookup && (p2_kept == 2'(k));
+    end
+  end
+
+  assign kept_busy = kept_reserved | kept_held | (kept_compared_q & {KEPT{keep_load}});
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      kept_busy <= '0;
+      kept_reserved <= '0;
+      kept_held <= '0;
+      kept_compared_q <= '0;
       kept_write <= '0;
     end else begin
+      kept_compared_q <= kept_compared;
       for (int k = 0; k < KEPT; k++) begin
         if (lock_alloc[k]) begin
-          kept_busy[k] <= 1'b1;
-        end else if (compare_lookup && p2_kept == 2'(k) && !stale) begin
-          kept_busy[k] <= 1'b0;
+          kept_reserved[k] <= 1'b1;
+        end else if (kept_compared[k]) begin
+          kept_reserved[k] <= 1'b0;
+        end
+        if (kept_compared_q[k] && keep_load) begin
+          kept_held[k] <= 1'b1;
         end else if (grant_write && write_pick[k]) begin
-          kept_busy[k] <= 1'b0;
+          kept_held[k] <= 1'b0;
         end
         if (wb_valid && wb_kept == 2'(k)) begin
           kept_write[k] <= 1'b1;
@@ -713,13 +748,14 @@ module pfc_bank #(
   assign stale_pop = sreq_valid && sreq_take;
   assign stale_position = stale_count - 3'(stale_pop);
 
+  // The stale decision is the last select of the count and the valid flag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stale_count <= '0;
       sreq_valid <= 1'b0;
     end else begin
-      stale_count <= stale_position + 3'(stale_push);
-      sreq_valid <= (stale_position + 3'(stale_push)) != 3'd0;
+      stale_count <= stale_push ? stale_position + 3'd1 : stale_position;
+      sreq_valid <= stale_push || (stale_position != 3'd0);
     end
   end
 
@@ -1026,15 +1062,26 @@ module pfc_bank #(
   end
 
   // WALKER REFRESH
+  // The flow fields keep their parity through a refresh, so it is summed per
+  // stored way ahead of the result and only the new fields are added after
+  // the late way select.
   logic [45:0] walk_flow;
+  logic [3:0]  walk_flow_parity;
   logic [3:0]  walk_old_age;
   logic [3:0]  walk_age;
   logic [63:0] walk_refreshed;
 
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      walk_flow_parity[w] = ^walk_entry[w][45:0];
+    end
+  end
+
   assign walk_flow = walk_entry[wres_way][45:0];
   assign walk_old_age = walk_entry[wres_way][61:58];
   assign walk_age = (walk_old_age == 4'hF) ? 4'hF : walk_old_age + 4'd1;
-  assign walk_refreshed = with_parity({1'b1, walk_age, wres_epoch, wres_verdict, walk_flow});
+  assign walk_refreshed = {walk_flow_parity[wres_way] ^ (^{1'b1, walk_age, wres_epoch, wres_verdict}),
+                           1'b1, walk_age, wres_epoch, wres_verdict, walk_flow};
 
   for (genvar w = 0; w < 4; w++) begin : walk_way
     logic update;
