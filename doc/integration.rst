@@ -26,16 +26,21 @@ typical-only models are estimates.
 Outline and layers
 ==================
 
-The die is 156.33 um wide and 308.34 um tall, a 2:1 rectangle with the long
-side north to south. The block uses M1 to M7 for signals over its whole area,
+The die is 176.364 um wide and 348.30 um tall (61,428 um2), with the long
+side north to south. The outline was fixed at RTL freeze from the measured
+cell area. About 13,900 um2 of placed cells after the scan swap and 16,822 um2
+of macros, at 52% utilization, give a core of 172.044 by 343.98 um, to which
+the die adds 2.16 um on every side. The derivation is given in the specification,
+section Floorplan. The block uses M1 to M7 for signals over its whole area,
 so the chip top routes nothing across it on those layers. M8 and M9 carry the
 power mesh.
 
 Pins and sides
 ==============
 
-Every signal pin is on the west or east edge, within the middle 136 um of the
-die height. The descriptor bus is on M6 and the other pins on M4.
+Every signal pin is on the west or east edge, beside the middle band of the
+block, which runs from 86.16 to 262.14 um above the south edge of the die.
+The descriptor bus is on M6 and the other pins on M4.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +85,30 @@ die height. The descriptor bus is on M6 and the other pins on M4.
      - East
      - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
      - 5
+
+.. list-table:: Pin columns (heights of the pin centres above the south edge of the die)
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - Pitch
+     - From
+     - To
+   * - Descriptor, west and east
+     - M6
+     - 0.256 um
+     - 108.62 um
+     - 239.70 um
+   * - Other west pins
+     - M4
+     - 0.144 um
+     - 118.19 um
+     - 230.08 um
+   * - Other east pins
+     - M4
+     - 0.72 um
+     - 92.08 um
+     - 256.24 um
 
 On the west, lookup 0 and result 0 are in the north half of the pin range and
 lookup 1 and result 1 in the south half. The descriptor bits keep the same
@@ -227,17 +256,33 @@ The TAP is IEEE 1149.1 with a 4-bit instruction register that captures
 Scan chains
 -----------
 
-There are 16 chains, from ``scan_in[i]`` to ``scan_out[i]`` for *i* = 0 to 15.
-They are balanced within ten flops and ordered by placement, and a lockup latch
-sits wherever a chain crosses from one clock to another. With about 17,700
-flops a chain is about 1,100 flops long. The TAP controller, the instruction
-register and the reset synchronizers are not on the chains. Each
-``scan_out[i]`` is gated by ``scan_en``, so it stays at 0 outside shift.
+There are 16 chains, from ``scan_in[i]`` to ``scan_out[i]`` for *i* = 0 to 15,
+balanced within ten flops and ordered by placement. The chains are stitched
+after detailed placement. The TAP controller, the instruction register and
+the reset synchronizers are not on the chains.
 
-The chain list is not known yet. The flow writes it when it stitches the
-chains, as ``build/flow/scan_chains.txt``, with one line per chain element in
-shift order (chain, position, instance, clock and kind). The list is given
-here with the hand-off.
+- Every chain starts and ends in the ``clk`` domain.
+- The ``ring_clk`` and ``tck`` flops sit in one chain, which runs from
+  ``clk`` to ``ring_clk`` to ``tck`` and back to ``clk``. A lockup latch
+  (``DLLx1``) stands at each of the three changes of clock.
+- Each scan flop (``SDFH``) passes its QN to the next scan input, so the data
+  inverts at every flop. A lockup latch and the output gate do not invert.
+  Counting flops from 0 at ``scan_in[i]``, a bit shifted in reaches flop *k*
+  inverted *k* times. A bit captured in flop *k* of a chain of *n* flops
+  leaves at ``scan_out[i]`` inverted *n* - *k* times.
+- ``scan_out[i]`` is the chain output ANDed with ``scan_en``, so it is 0
+  whenever ``scan_en`` is low, in capture and in functional mode.
+
+In the first trial of the stitch the 16,166 scan flops formed chains of 1,010
+or 1,011 flops with three lockup latches. With about
+17,700 flops in the current RTL a chain is about 1,100 flops long.
+
+The flow writes the chain list when it stitches the chains, as
+``build/flow/scan_chains.txt``. After a header line it has one line per chain
+element in shift order from ``scan_in[i]``, with the columns chain, order,
+instance, clock and kind (``flop`` or ``lockup``). The order numbers count the
+lockup latches, which add no shift cycle. The list is given here with the
+hand-off, and ``make check-scan`` checks the final block against it.
 
 To run scan:
 

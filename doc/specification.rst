@@ -13,7 +13,7 @@ the same netlist.
 The block is implemented flat as one level, ``pfc``, with the top module
 ``pfc_top``, in ASAP7 at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C. We keep it flat
 because about 50,000 cells and ten macros fit one OpenROAD run, and the widest
-span of the block, about 300 um, is crossed by a buffered wire well inside one
+span of the block, about 350 um, is crossed by a buffered wire well inside one
 cycle. A partition would add abstracts, budgets and a split of the IR limit
 with no timing benefit.
 
@@ -486,7 +486,7 @@ the period less the outside budget and the 30 ps setup uncertainty.
      -
      -
      - 879 ps
-     - About 150 um of buffered M6 across the middle band
+     - About 172 um of buffered M6 across the middle band
    * - Fill
      - East
      - 500 ps
@@ -521,41 +521,40 @@ Floorplan
 Core and die
 ------------
 
-.. list-table:: Area estimate
+The outline was fixed at RTL freeze from the measured cell area. The plan
+estimated 7,200 um2 of cells (scan flops 0.36 um2, logic about 0.09 um2),
+which gave a core of 152.01 by 304.02 um. The first full RTL already placed at
+64% in that core (run record First placement of the full RTL), and at RTL
+freeze the placed cells measure about 13,900 um2 after the scan swap.
+
+.. list-table:: Area at RTL freeze
    :header-rows: 1
 
    * - Item
      - Area
-   * - Standard cells, estimated (scan flops 0.36 um2, logic about 0.09 um2)
-     - 7,200 um2
+   * - Standard cells, placed, after scan swap
+     - 13,900 um2
    * - 8 x ``fakeram_256x128`` at 16.72 x 84 um
      - 11,236 um2
    * - 2 x ``fakeram7_256x256`` at 33.25 x 84 um
      - 5,586 um2
    * - Total
-     - 24,022 um2
+     - 30,722 um2
 
 At 52% utilization, counted as cells and macros over the core, the core needs
-24,022 / 0.52 = 46,196 um2. For a 2:1 outline with the long side north to south
-the width is the square root of 46,196 / 2, which is 152.0 um. Rounded up to
-the placement grid (0.054 um sites, 0.27 um rows) the core is 2,815 sites by
-1,126 rows, 152.01 um by 304.02 um, and its area is 46,214 um2 at 51.98%. The
-die adds a margin of 2.16 um on every side (40 sites, 8 rows) for pin access,
-so it is 156.33 um by 308.34 um. The outline is fixed again from the measured
-cell area at RTL freeze.
-
-The first placement of the full RTL measured 10,400 um2 of synthesized cells
-and 64% utilization at this outline (run record First placement of the full
-RTL), against the 7,200 um2 estimated here. The core will grow to keep 52%,
-to about 166 by 332 um at that cell area, and the outline above is replaced
-by the one derived from the current RTL.
+30,722 / 0.52 = 59,080 um2. For a 2:1 outline with the long side north to
+south the width is the square root of 59,080 / 2, which is 171.9 um. On the
+placement grid (0.054 um sites, 0.27 um rows) we take 3,186 sites by 1,274
+rows, so the core is 172.044 by 343.98 um. Its area is 59,180 um2, which puts
+utilization at 51.9%. The die adds a margin of 2.16 um on every side (40 sites,
+8 rows) for pin access, so it is 176.364 by 348.30 um.
 
 Bands
 -----
 
 The block is three horizontal bands. The north band (84 um) holds banks 0 and
 1 and the lookup copy of the matrix. The south band (84 um) holds banks 2 and 3
-and the walker copy. The middle band, 304.02 - 2 x 84 = 136.02 um tall, holds
+and the walker copy. The middle band, 343.98 - 2 x 84 = 175.98 um tall, holds
 all the logic and all the signal pins.
 
 Each bank's two macros face each other across a channel, with their pins
@@ -564,10 +563,15 @@ holds the SRAM input registers, the compare, the way choice and the four kept
 words, so the 1,024 bits of read data of the four banks never leave their
 channels. Each matrix has a channel on its pin side, toward bank 1 or bank 3.
 
+In each band the pair of bank 0 (or 2) is placed from the west edge of the
+core. The matrix copy is placed from the east edge, and the pair of bank 1
+(or 3) follows to the west of its channel. What is left between the two pairs
+is a slot.
+
 .. list-table:: Macro placement (core coordinates, lower left x, in um)
    :header-rows: 1
 
-   * - North band (y = 220.02)
+   * - North band (y = 259.98)
      - South band (y = 0)
      - x
      - Orientation north, south
@@ -581,15 +585,15 @@ channels. Each matrix has a channel on its pin side, toward bank 1 or bank 3.
      - MX, R0
    * - Bank 1 low
      - Bank 3 low
-     - 57.32
+     - 77.354
      - R180, MY
    * - Bank 1 high
      - Bank 3 high
-     - 90.04
+     - 110.074
      - MX, R0
    * - Lookup copy
      - Walker copy
-     - 118.76
+     - 138.794
      - MX, R0
 
 The macro pins are all on the west edge in R0, with the clock, address and
@@ -609,15 +613,17 @@ and the clock ends toward the middle band.
      - 12.00 um
    * - Matrix macro
      - 33.25 um
-   * - Gap between bank 0 (2) and bank 1 (3)
-     - 7.88 um
+   * - Slot between bank 0 (2) and bank 1 (3)
+     - 27.914 um
    * - Core width
-     - 152.01 um
+     - 172.044 um
 
 The macros are flush with the core edges, so no short rows are left beside
-them. The 7.88 um gap lies between two macro edges without pins and is a
-placement blockage, open to routing. Every macro has a 1.08 um halo (4 rows)
-in which no cell is placed.
+them. Every macro has a 1.08 um halo (4 rows) in which no cell is placed. The
+slot lies between two macro edges without pins and is a dead end for logic,
+so it holds no rows. Because the global placer ignores missing rows, the slot
+in each band is also covered by a hard placement blockage. It stays open to
+routing.
 
 A bank channel holds about 280 SRAM input flops, 256 read-capture flops, 512
 kept-word flops, about 260 flops of fill and walker word storage, the BIST
@@ -630,14 +636,15 @@ bus copy and the verdict select, some 150 um2 in 827 um2.
 Middle band
 -----------
 
-The middle band, 152.01 by 136.02 um, holds the remaining 5,100 um2 of cells
-at about 25%. The lookup ports, hash units, dispatcher, reorder buffers and
+The middle band, 172.044 by 175.98 um (30,276 um2), holds the cells that the
+channels do not. With the channel figures above that is about 11,200 um2, at
+about 37%. The lookup ports, hash units, dispatcher, reorder buffers and
 result registers are on the west, next to their pins. The bank queues,
 arbiters and locks are in the centre, below and above the bank channels. The
 walker, fill unit, ring node, TAP and BIST engine are on the east. Descriptor
 stage 1 is a placed column at the west edge and stage 2 a column at the east
 edge, and the 512 wires between them run straight across on M6, which takes
-512 of the 2,125 M6 tracks of the band (24%).
+512 of the 2,749 M6 tracks of the band (19%).
 
 Pins
 ----
@@ -660,13 +667,33 @@ horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch).
        ``ring_rst_n`` (132), scan (33), TAP (5)
      - 742
 
-The descriptor pins take M6 so that each bit runs straight across on its own
-track. On either edge, 513 pins at one per four M6 tracks (0.256 um) span
-131.3 um of the 136.02 um band. The other 778 west pins take M4 at one per
-three tracks (0.144 um) and span 112.0 um. Four tracks would need 149 um, more
-than the band. The 229 other east pins take M4 and are spread over the band.
-On the west, lookup 0 and result 0 are in the north half and lookup 1 and
-result 1 in the south half, with ``clk`` and ``rst_n`` at the centre.
+Every pin group is centred on the middle of the band. The descriptor pins take
+M6 so that each bit runs straight across on its own track.
+
+.. list-table:: Pin columns over the 175.98 um band
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - Step
+     - Span
+   * - Descriptor, 513 on each edge
+     - M6
+     - 4 tracks (0.256 um)
+     - 131.07 um
+   * - Other west pins, 778
+     - M4
+     - 3 tracks (0.144 um)
+     - 111.89 um
+   * - Other east pins, 229
+     - M4
+     - 15 tracks (0.72 um)
+     - 164.16 um
+
+The east M4 pins take the widest whole number of tracks at which 229 pins fit
+in the band less 4 um. On the west, lookup 0 and result 0 are in the north
+half and lookup 1 and result 1 in the south half, with ``clk`` and ``rst_n``
+at the centre.
 
 Routing layers
 --------------
@@ -706,15 +733,48 @@ Test
 Scan
 ----
 
-The design has full scan in 16 chains, balanced within ten flops and ordered by
-placement. Flops are swapped to their scan equivalents (``SDFH``) after the
-floorplan and stitched after global placement by our own scripts. Each chain
-keeps to one clock domain where it can, and a lockup latch is inserted where it
-crosses clocks. The TAP controller and instruction register stay off the
-chains, because they hold test mode. Stitching nets may take at most 3% of the
-routed wirelength. With about 17,700 flops a chain is about 1,100 flops long,
-a shift of about 11 us at 100 MHz. The chain lengths are measured after
-stitching and reported in the integration notes.
+The design has full scan in 16 chains, balanced within ten flops. After the
+floorplan every ``DFFHQN`` is swapped to its scan equivalent (``SDFH``), with
+SE on ``scan_en``. Our own script stitches the chains after detailed
+placement, so the order follows the legal cell positions, and the detailed
+placement that follows moves only the cells that the stitch adds. The
+TAP controller, the instruction register and the reset synchronizers use
+flops with asynchronous reset, which have no scan equivalent. They stay off
+the chains, so test mode holds through shift and capture.
+
+The chains are built as follows:
+
+- Every chain starts and ends in the ``clk`` domain, because the scan ports
+  are timed against ``clk``.
+- The ``clk`` flops are cut into 16 sectors by bearing from the scan ports on
+  the east edge, so each chain leaves ``scan_in[i]`` and comes back to
+  ``scan_out[i]`` without a long wire.
+- Within a run of one clock the order starts as a nearest-neighbour path and
+  is shortened by 2-opt and Or-opt moves, measured from each QN pin to the
+  next SI pin.
+- The ``ring_clk`` and ``tck`` flops sit in one chain, spliced into its
+  ``clk`` run where it passes closest to them. That chain runs from ``clk``
+  to ``ring_clk`` to ``tck`` and back to ``clk``, with a lockup latch
+  (``DLLx1``) at each of the three changes. Each latch is clocked by the
+  launching clock and is open while that clock is low.
+- No run of one clock ends on a synchronizer first stage.
+- Each ``SDFH`` passes its QN to the next scan input, so the data inverts at
+  every flop. A lockup latch, a buffer and the output gate do not invert.
+- ``scan_in[i]`` is buffered at its pin. ``scan_out[i]`` is the chain output
+  ANDed with ``scan_en``, so it is 0 in functional mode, as in the RTL.
+
+Within each run of one clock the hops may add up to at most 25% more than a
+nearest-neighbour tour of the same flops. Stitching nets may take at most 3%
+of all signal and clock wire, judged on the routed block.
+
+In the first trial of the stitch the 16,166 scan flops formed chains of 1,010
+or 1,011 flops with three lockup latches. The
+stitching was 3.21% of the placed half-perimeter wirelength, and 3.54% with
+the hold buffers after the clock tree (run record Scan stitch, clock tree and
+a first route). With about 17,700 flops in the current RTL a chain is about
+1,100 flops long, a shift of about 11 us at 100 MHz. The chain list and the
+polarity rule for patterns are given in the integration notes, section Test
+protocol.
 
 Memory BIST
 -----------
