@@ -72,3 +72,12 @@ macros.
      - 45 DRT-0255 errors
      - not measured
      - scan_cts_first_pass.rst
+   * - Outline of RTL freeze, setup repair at placement
+     - Detailed placement
+     - -0.73 ps
+     - -1.44 ps
+     - not run
+     - 1.05
+     - not run
+     - 30,905 um2 (52%)
+     - place_new_outline.rst
