@@ -619,11 +619,19 @@ and the clock ends toward the middle band.
      - 172.044 um
 
 The macros are flush with the core edges, so no short rows are left beside
-them. Every macro has a 1.08 um halo (4 rows) in which no cell is placed. The
+them. The north band and the south band are moved into the core by less than
+one M4 pitch (48 nm), until the first pin of each macro lies on an M4 track.
+The SRAM pins are 24 nm squares on M4 at six tracks, and flush with the edge
+the flipped north band has every pin half a track off the grid, which leaves
+the router no planar access to them. Every macro has a 1.08 um halo (4 rows) in which no cell is placed. The
 slot lies between two macro edges without pins and is a dead end for logic,
 so it holds no rows. Because the global placer ignores missing rows, the slot
 in each band is also covered by a hard placement blockage. It stays open to
 routing.
+
+The M5 straps of the power grid keep at least 1.5 um from every SRAM pin
+column, because a strap over a column blocks the vias that reach the pins from
+above. ``pdn.tcl`` stops with an error if a strap comes within 1 um of one.
 
 A bank channel holds about 280 SRAM input flops, 256 read-capture flops, 512
 kept-word flops, about 260 flops of fill and walker word storage, the BIST

@@ -65,22 +65,36 @@ set bank_x(0.hi) [expr {$core_left + $bank_width + $bank_channel}]
 set bank_x(1.hi) [expr {$matrix_x - $matrix_channel - $bank_width}]
 set bank_x(1.lo) [expr {$bank_x(1.hi) - $bank_channel - $bank_width}]
 
-proc place_array {inst x y orient} {
+# The SRAM pins are 24 nm squares on M4 at a pitch of six tracks. Flush with the core edge,
+# the flipped north band has every pin half a track off the M4 grid and no planar access, so
+# each macro is moved into the core (at most one M4 pitch) until rd_out[0] sits on a track.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY] m4_first m4_second
+set m4_pitch [expr {$m4_second - $m4_first}]
+
+proc place_array {inst x y orient inward} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  set pin [[$inst findITerm {rd_out[0]}] getBBox]
+  set miss [expr {(([$pin yMin] + [$pin yMax]) / 2 - $::m4_first) % $::m4_pitch}]
+  if {$miss} {
+    set shift [expr {$inward eq "down" ? -$miss : $::m4_pitch - $miss}]
+    set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [$box xMin] [expr {[$box yMin] + $shift}]
+  }
   $inst setPlacementStatus FIRM
 }
 
-foreach {bank column y lo_orient hi_orient} {
-  0 0 north R180 MX
-  1 1 north R180 MX
-  2 0 south MY R0
-  3 1 south MY R0
+foreach {bank column y inward lo_orient hi_orient} {
+  0 0 north down R180 MX
+  1 1 north down R180 MX
+  2 0 south up MY R0
+  3 1 south up MY R0
 } {
-  place_array [dict get $macros bank$bank.lo] $bank_x($column.lo) [set $y] $lo_orient
-  place_array [dict get $macros bank$bank.hi] $bank_x($column.hi) [set $y] $hi_orient
+  place_array [dict get $macros bank$bank.lo] $bank_x($column.lo) [set $y] $lo_orient $inward
+  place_array [dict get $macros bank$bank.hi] $bank_x($column.hi) [set $y] $hi_orient $inward
 }
-place_array [dict get $macros matrix_lookup] $matrix_x $north MX
-place_array [dict get $macros matrix_walker] $matrix_x $south R0
+place_array [dict get $macros matrix_lookup] $matrix_x $north MX down
+place_array [dict get $macros matrix_walker] $matrix_x $south R0 up
 
 # KEEP-OUTS
 # Rows are cut one site ring (1.08 um) away from every macro. The slot between the backs
@@ -110,8 +124,9 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
-foreach y [list $north $south] {
-  block_area $slot_left $y $slot_right [expr {$y + $macro_height}]
+foreach key {bank0.hi bank2.hi} {
+  set box [[dict get $macros $key] getBBox]
+  block_area $slot_left [expr {[$box yMin] / double($dbu)}] $slot_right [expr {[$box yMax] / double($dbu)}]
 }
 
 # TAPS

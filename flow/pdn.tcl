@@ -14,7 +14,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+# The M5 offset puts every pair at least 1.5 um away from the SRAM pin columns.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 3.9
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 2.0
@@ -39,5 +40,26 @@ pdngen
 # CHECKS
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Every SRAM pin is reached on M4 or through a V4 beside the macro edge, so no M5 strap may
+# run within 1 um of a pin column.
+set block [ord::get_db_block]
+set clearance [expr {[$block getDbUnitsPerMicron] * 1}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pins [[$inst findITerm {rd_out[0]}] getBBox]
+  set macro [$inst getBBox]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        if {[$box xMax] > [$pins xMin] - $clearance && [$box xMin] < [$pins xMax] + $clearance
+            && [$box yMax] > [$macro yMin] && [$box yMin] < [$macro yMax]} {
+          error "$net strap on M5 at x [$box xMin] lies on the pin column of [$inst getName] at x [$pins xMin]"
+        }
+      }
+    }
+  }
+}
 
 write_db $out/2_3_pdn.odb

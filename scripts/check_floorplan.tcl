@@ -92,12 +92,15 @@ proc pin_side {key} {
 
 set north_keys {bank0.lo bank0.hi bank1.lo bank1.hi matrix_lookup}
 set south_keys {bank2.lo bank2.hi bank3.lo bank3.hi matrix_walker}
+# A macro may sit up to one M4 pitch inside the core edge, which puts its pins on the M4 grid.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY] m4_first m4_second
+set m4_pitch [expr {$m4_second - $m4_first}]
 foreach key $north_keys {
-  if {[[box_of $key] yMax] != [$core yMax]} { fail "$key is not flush with the north core edge" }
+  if {[$core yMax] - [[box_of $key] yMax] > $m4_pitch || [[box_of $key] yMax] > [$core yMax]} { fail "$key is not flush with the north core edge" }
   if {[lindex [pin_side $key] 1] ne "south"} { fail "$key has its clock pin away from the middle band" }
 }
 foreach key $south_keys {
-  if {[[box_of $key] yMin] != [$core yMin]} { fail "$key is not flush with the south core edge" }
+  if {[[box_of $key] yMin] - [$core yMin] > $m4_pitch || [[box_of $key] yMin] < [$core yMin]} { fail "$key is not flush with the south core edge" }
   if {[lindex [pin_side $key] 1] ne "north"} { fail "$key has its clock pin away from the middle band" }
 }
 foreach key {bank0.lo bank2.lo} {

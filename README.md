@@ -39,6 +39,13 @@ Figures come from commit `ef4d3e9` unless a row names an earlier run.
 
 Figures from the SRAMs rest on their abstracts and typical-only timing models (derated by 10%) and are estimates.
 
+## RTL freeze
+
+The RTL is frozen at commit `ef4d3e9`. Its placement measures 13,878 um2 of standard cells (taps, fill and decap
+not counted) and 16,822 um2 of macros. At 52% utilization and 2:1 with the long side north to south this gives a
+core of 172.044 x 343.98 um (59,180 um2, 3,186 sites by 1,274 rows) and, with 2.16 um on each side, a die of
+176.364 x 348.30 um (61,428 um2). Later RTL changes need a reason from a report, a review or a failing test.
+
 ## What is closed and open
 
 Closed:
