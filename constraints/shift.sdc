@@ -33,3 +33,16 @@ set scan_port_delay 2000
 # LOCKUP LATCHES
 # A chain that changes clock passes a DLLx1 clocked by the launching domain. With the
 # clocks related, each latch is timed as a transparent-low stage and needs no exception.
+
+# CROSSINGS
+# With scan_en at 1 every scan flop loads SI and every clock gate is held open by its SE
+# pin, so a path from another clock that ends on a flop's D pin or a gate's ENA pin carries
+# no shift data. Its hold check is cut, because the scan flops have no hold arc that
+# depends on SE and hold repair would otherwise pad the functional crossings past their
+# 909 ps bound in func. Chain segments between clocks end on SI pins and lockup latches,
+# so they stay timed.
+set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "direction == input && name == D"]
+set gate_enable_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+foreach {launch capture} {clk ring_clk clk tck ring_clk clk ring_clk tck tck clk tck ring_clk} {
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture] -through [concat $scan_data_pins $gate_enable_pins]
+}
