@@ -13,8 +13,8 @@ own Yosys and OpenROAD scripts driven by make.
 
 ![Placed design](runs/pfc_placed.png)
 
-The design is **not signed off**. The flow reaches detailed placement with every check of that stage, and the
-back-end scripts (scan stitching, clock trees, routing, GDS) exist but detailed routing does not yet complete.
+The design is **not signed off**. The flow reaches detailed placement with every check of that stage. The back-end
+scripts (scan stitching, clock trees, routing, GDS) exist, and no routed run has yet completed.
 `signoff/pending` lists every open sign-off item with its reason.
 
 ## Targets and measured results
@@ -58,9 +58,11 @@ Closed:
 
 Open:
 - timing after the clock tree and routing, in every mode and at both corners, is not closed (see the first row);
-- detailed routing stops on macro pins at the core's north and south edges, so there is no routed database, GDS,
-  final netlist, parasitics, power or IR figure, and the whole sign-off run has not been made;
-- the shift-mode hold exception for crossings that end on data pins, which the back-end run needs;
+- the first detailed route stopped on SRAM pins that lay off the M4 grid or under M5 straps; the floorplan and grid
+  now give every macro pin an access point, but no routed database has been committed with its figures, so there
+  is no GDS, final netlist, parasitics, power or IR figure, and the whole sign-off run has not been made;
+- the shift-mode hold exception for crossings into data and gate-enable pins is in `constraints/shift.sdc` but has
+  not yet been through a back-end run;
 - the hand-off views (LEF abstract, Liberty model, SPEF and the test protocol's chain list from a routed block).
 
 ## Running it
