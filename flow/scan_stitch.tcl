@@ -373,6 +373,19 @@ set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
 set scan_enable [$block findNet scan_en]
 
+# Placement repair buffers scan_en, so an SE pin can sit a few buffers below the port.
+proc on_scan_enable {net} {
+  while {$net ne "NULL"} {
+    if {$net eq $::scan_enable} { return 1 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
 proc place_at {inst x y} {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
@@ -433,7 +446,7 @@ dict for {index order} $chain_flops {
     }
     set scan_length [expr {$scan_length + abs($si_x - $x) + abs($si_y - $y)}]
     drive_pin [$inst findITerm SI] $net
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} { error "[$inst getName] SE is not on scan_en" }
+    if {![on_scan_enable [[$inst findITerm SE] getNet]]} { error "[$inst getName] SE is not on scan_en" }
     set net [output_net $inst QN]
     puts $chain_list "$index $position [string map {\\ {}} [$inst getName]] $clock flop"
     incr position

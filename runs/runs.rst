@@ -81,3 +81,12 @@ macros.
      - not run
      - 30,905 um2 (52%)
      - place_new_outline.rst
+   * - Back end on the fixed floorplan
+     - Detailed routing, first iteration
+     - -12.9 ps (global route)
+     - -120 ps
+     - +12.4 ps SS, +1.5 ps FF
+     - no overflow in global routing
+     - 20,153 at 90% of the first iteration
+     - 30,900 um2 (52%) at placement
+     - route_first.rst

@@ -23,13 +23,13 @@ Figures come from commit `ef4d3e9` unless a row names an earlier run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps, 30 ps setup uncertainty, 5% OCV, all modes at SS and FF | -0.73 ps worst, -1.44 ps total after placement (func, SS, ideal clocks); after the clock tree -136 ps in the first back-end trial on an earlier placement; hold, other modes and FF not closed | `runs/place_new_outline.rst`, `runs/scan_cts_first_pass.rst` |
+| Core clock | 909 ps, 30 ps setup uncertainty, 5% OCV, all modes at SS and FF | -0.73 ps worst, -1.44 ps total after placement (func, SS, ideal clocks); after the clock tree -8.2 ps at SS and -10.5 ps hold at FF, at global route -12.9 ps at SS; routed timing not measured | `runs/place_new_outline.rst`, `runs/route_first.rst` |
 | Throughput, sustained workload | at least 1,800 lookups per 1,000 cycles | 1,978 on the RTL, 1,988 on the synthesized netlist | `+test=sustained` in `signoff --only bench`; `make check-throughput` |
 | Lookup latency without contention | within 12 cycles, stale hits included | hit and miss 8, stale hit 11 | `+test=latency` |
 | Descriptor bus | exactly two cycles | two cycles | every bench run |
 | Memory BIST | passes in under 50,000 cycles on the routed netlist | 23,718 cycles through the TAP on the RTL, 23,758 on the synthesized netlist; routed netlist not built | `+test=tap_bist`; `make check-mbist NETLIST=build/flow/1_synth.v` |
-| Scan | 16 chains within ten flops, ordered by placement | 1,010 or 1,011 flops per chain, 3 lockup latches (first trial) | `runs/scan_cts_first_pass.rst` |
-| Scan-stitch wire | at most 3% of routed wirelength | 3.21% of placed half-perimeter; routed not measured | `runs/scan_cts_first_pass.rst` |
+| Scan | 16 chains within ten flops, ordered by placement | 1,104 or 1,105 flops per chain, 3 lockup latches | `runs/route_first.rst` |
+| Scan-stitch wire | at most 3% of routed wirelength | 3.80% of placed half-perimeter (3.21% in the first trial); routed not measured | `runs/route_first.rst` |
 | Outline and utilization | 2:1, long side north to south, 52% | core 172.044 x 343.98 um, 51.9% | `make check-utilization` |
 | SLVT share | at most 25% of cells | 96 of 81,973 cells (0.12%) after placement | `make check-slvt` |
 | Size | about 50,000 placed cells, ten SRAM macros | 73,158 synthesized cells, 81,973 placed, ten macros | synthesis, placement |
