@@ -19,7 +19,7 @@ scripts (scan stitching, clock trees, routing, GDS) exist, and no routed run has
 
 ## Targets and measured results
 
-Figures come from commit `ef4d3e9` unless a row names an earlier run.
+Placement figures come from commit `ef4d3e9`, and the clock-tree and global-route figures from a run on the floorplan and power grid of commit `94afe8a`; the other rows name their runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
