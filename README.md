@@ -34,8 +34,8 @@ Placement figures come from commit `ef4d3e9`, and the clock-tree and global-rout
 | SLVT share | at most 25% of cells | 96 of 81,973 cells (0.12%) after placement | `make check-slvt` |
 | Size | about 50,000 placed cells, ten SRAM macros | 73,158 synthesized cells, 81,973 placed, ten macros | synthesis, placement |
 | Static IR drop | 2.4% per rail at peak power (3% at 1.25 times peak) | not run | needs the routed database |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 20 of 20 | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | passes | `signoff --only coverage` |
+| Mutants | sign-off bar: 85% of 30 over all modules, 70% of 20 in control logic | 28 of 30, 20 of 20 | `signoff --only mutants` |
+| Coverage | sign-off bar: 90% of lines and branches | passes | `signoff --only coverage` |
 
 Figures from the SRAMs rest on their abstracts and typical-only timing models (derated by 10%) and are estimates.
 
