@@ -106,7 +106,7 @@ and taps placed):
      - 3,182
      - 0
      - none
-     - see below
+     - no DRT-0255, still running
 
 Run on the larger outline
 -------------------------
@@ -162,6 +162,24 @@ congestion unless it is allowed, and it wrote no congestion report.
 Global-route repair started from -307 ps at ``u_ring_regs.cross_rdata[3]_reg``
 (+262 ps after the tree), most likely because shift hold repair pads the
 functional crossings into clk, as in the first pass. Repair brought it back.
+
+Detailed routing found an access point on every macro pin, all planar, and
+passed the first iteration without a DRT-0255. That iteration took 28 minutes
+at 8 threads and peaked at 39 GB:
+
+.. code-block:: text
+
+   #macroGenAp            = 3182
+   #macroValidPlanarAp    = 3182
+   #macroValidViaAp       = 0
+   #macroNoAp             = 0
+   [INFO DRT-0199]   Number of violations = 32806.
+   Total wire length = 1004277 um.
+
+Most of the violations are end-of-line keep-out, shorts and spacing on M2 and
+M3. The run was still in its second iteration when this record was written,
+so convergence, the final violation count, routed timing, the GDS and the
+routed stitching share are not known yet.
 
 Open points
 -----------
