@@ -1,7 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set out $::env(OUT_DIR)
 
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco.odb
 source [file dirname [info script]]/corners.tcl
 set block [ord::get_db_block]
 
@@ -23,6 +23,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $out/6_final.v
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $platform/lef/fakeram_256x128.lef \
   $platform/lef/fakeram7_256x256.lef]
 set handle [open $platform/KLayout/asap7.lyt]
@@ -36,7 +37,8 @@ close $handle
 
 # The fakeram macros come as abstracts with no layout.
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
-set cells [list $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds]
+set cells [list $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
 exec klayout -zz -rd design_name=[$block getName] -rd in_def=$out/6_final.def \
   -rd in_files=[join $cells] -rd seal_file= -rd layer_map= \
   -rd out_file=$out/6_final.gds -rd tech_file=$out/klayout.lyt \
