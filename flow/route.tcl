@@ -13,7 +13,13 @@ file mkdir $out/reports
 # GLOBAL ROUTE
 # Signals stay on M2 to M7 and the clock on M5 to M7. M8 and M9 belong to the grid.
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# M2 and M3 carry the cell pin access and the dense local wiring, where detailed routing spends
+# its time; M6 and M7 stand at 6 to 8% use with a flat 0.25. Holding back more of M2 and M3
+# moves 11% of M2 demand and 7% of M3 demand up with no overflow (runs/route_second.rst).
+# Reductions of 0.5 on M2 and 0.4 on M3 overflowed M6 in the macro channels.
+foreach {layer adjustment} {M2 0.35 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/5_1_congestion.rpt
 
 # TIMING AT GLOBAL ROUTE
@@ -36,5 +42,6 @@ foreach corner {slow fast} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $out/reports/5_2_route_drc.rpt -verbose 1
+# A marker report every fifth iteration shows where a slow run stands.
+detailed_route -output_drc $out/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 write_db $out/5_2_route.odb
