@@ -100,6 +100,7 @@ clean-flow:
 
 include scripts/checks.mk
 -include flow/backend.mk
+-include flow/views.mk
 
 # MODELS
 # Murphi runs need rumur and take a few minutes, so CI does not run them.
