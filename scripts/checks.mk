@@ -13,9 +13,9 @@ netlist_label = $(if $(1),$(basename $(notdir $(1))),rtl)
 .PHONY: check-reset-x check-slvt check-utilization check-mbist check-throughput
 .PHONY: check-reset-x-bad check-slvt-bad check-utilization-bad check-mbist-bad check-throughput-bad
 
-checks: check-reset-x check-slvt check-utilization check-mbist check-throughput
+checks: check-reset-x check-slvt check-utilization check-mbist check-throughput check-scan-shift
 
-checks-bad: check-reset-x-bad check-slvt-bad check-utilization-bad check-mbist-bad check-throughput-bad
+checks-bad: check-reset-x-bad check-slvt-bad check-utilization-bad check-mbist-bad check-throughput-bad check-scan-shift-bad
 
 # FOUR-STATE RESET
 check-reset-x:
@@ -95,3 +95,29 @@ check-throughput-bad:
 	test $$status -ne 0 || { echo "check-throughput-bad: the check passed a slow design"; exit 1; }; \
 	grep -q "^FAIL throughput: [0-9]* lookups per 1000 cycles, limit" $(CHECK_OUT)/throughput_bad.log || { echo "check-throughput-bad: failed for another reason"; exit 1; }; \
 	echo "check-throughput-bad: fault caught"
+
+# SCAN SHIFT
+# Every chain shifted from scan_in to scan_out on a netlist, against the chain list.
+SCAN_NETLIST ?= $(if $(NETLIST),$(NETLIST),build/flow/6_final.v)
+SCAN_CHAINS ?= build/flow/scan_chains.txt
+SCAN_SIMULATOR ?= icarus
+
+.PHONY: check-scan-shift check-scan-shift-bad
+
+check-scan-shift:
+	python3 scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --simulator $(SCAN_SIMULATOR) \
+	  --out $(CHECK_OUT)/scan_shift_$(call netlist_label,$(SCAN_NETLIST))
+
+# Swapping the SI pins of flops 100 and 400 of chain 0 must leave that chain 300 flops short
+# and every other chain passing.
+check-scan-shift-bad:
+	@mkdir -p $(CHECK_OUT)/scan_shift_bad
+	@python3 tests/cases/scan_shift_swap.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECK_OUT)/scan_shift_bad/swapped.v \
+	  > $(CHECK_OUT)/scan_shift_swap.log 2>&1 || { cat $(CHECK_OUT)/scan_shift_swap.log; exit 1; }
+	@python3 scripts/check_scan_shift.py --netlist $(CHECK_OUT)/scan_shift_bad/swapped.v --chains $(SCAN_CHAINS) --simulator $(SCAN_SIMULATOR) \
+	  --out $(CHECK_OUT)/scan_shift_bad > $(CHECK_OUT)/scan_shift_bad.log 2>&1; status=$$?; \
+	cat $(CHECK_OUT)/scan_shift_swap.log $(CHECK_OUT)/scan_shift_bad.log; \
+	test $$status -ne 0 || { echo "check-scan-shift-bad: the check passed a broken chain"; exit 1; }; \
+	grep -q "^chain 0: [0-9]* flops listed, [0-9]* found (300 short), FAIL" $(CHECK_OUT)/scan_shift_bad.log && \
+	grep -q "^FAIL scan shift: 1 of 16 chains failed" $(CHECK_OUT)/scan_shift_bad.log || { echo "check-scan-shift-bad: failed for another reason"; exit 1; }; \
+	echo "check-scan-shift-bad: fault caught"
