@@ -128,3 +128,10 @@ ci:
 signoff: final
 	-$(SIGNOFF) --out build/signoff/pfc
 	$(MAKE) --no-print-directory checks NETLIST=build/flow/6_final.v CHECK_DB=build/flow/6_final.odb
+	$(MAKE) --no-print-directory check-scan check-views
+
+# BUMP SOURCES
+# Prints the [power] feed points of signoff/pfc.toml from the power grid.
+.PHONY: bump-sources
+bump-sources: $(STAMPS)/2_3_pdn.$(PDN_KEY)
+	@DB=$(BUILD)/2_3_pdn.odb $(OPENROAD) scripts/bump_sources.tcl | sed -n '/^# BUMP SOURCES/,/^# END BUMP SOURCES/p'
