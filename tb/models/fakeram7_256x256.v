@@ -22,7 +22,10 @@ module fakeram7_256x256
    reg    [BITS-1:0]        mem [0:WORD_DEPTH-1];
 
    // FAULT SELECTION
+   import pfc_tb_pkg::check_mbist_write;  // Icarus takes no package-scoped void call
+
    string own_path;
+   wire [255:0] write_data = wd_in;  // zero-extended for the write-background check
    int    seen_generation = -1;
    bit    own_fault [pfc_tb_pkg::MAX_FAULTS];
 
@@ -89,7 +92,7 @@ module fakeram7_256x256
          else if (we_in)
          begin
             mem[addr_in] <= stored_word(wd_in, addr_in);
-            pfc_tb_pkg::check_mbist_write(BITS, 256'(wd_in), own_path, $realtime);
+            check_mbist_write(BITS, write_data, own_path, $realtime);
          end
          rd_out <= read_word(mem[addr_in], addr_in);
       end
