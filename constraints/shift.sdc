@@ -41,8 +41,21 @@ set scan_port_delay 2000
 # depends on SE and hold repair would otherwise pad the functional crossings past their
 # 909 ps bound in func. Chain segments between clocks end on SI pins and lockup latches,
 # so they stay timed.
-set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "direction == input && name == D"]
-set gate_enable_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == ENA"]
-foreach {launch capture} {clk ring_clk clk tck ring_clk clk ring_clk tck tck clk tck ring_clk} {
-  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture] -through [concat $scan_data_pins $gate_enable_pins]
+# The cut is stated per capture clock with -to pins, since a -through list of every D pin
+# made each path tag carry 18,000 pins and stalled hold repair.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+foreach capture {clk ring_clk tck} {
+  set scan_flops {}
+  foreach cell [all_registers -clock $capture -cells] {
+    if {[string match SDFH* [get_property $cell ref_name]]} { lappend scan_flops $cell }
+  }
+  set endpoints [get_pins -of_objects $scan_flops -filter "name == D"]
+  foreach gate $gates {
+    if {[get_name [get_property [get_pins -of_objects $gate -filter "name == CLK"] clocks]] eq $capture} {
+      lappend endpoints [get_pins -of_objects $gate -filter "name == ENA"]
+    }
+  }
+  foreach launch {clk ring_clk tck} {
+    if {$launch ne $capture} { set_false_path -hold -from [get_clocks $launch] -to $endpoints }
+  }
 }
