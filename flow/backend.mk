@@ -7,13 +7,17 @@ SCAN_STITCH_KEY := $(call digest,flow/scan_stitch.tcl,$(PLACE_KEY))
 CTS_KEY := $(call digest,flow/cts.tcl flow/corners.tcl $(FLOW_SDC),$(SCAN_STITCH_KEY))
 SHIFT_KEY := $(call digest,flow/shift_hold.tcl $(SHIFT_SDC),$(CTS_KEY))
 ROUTE_KEY := $(call digest,flow/route.tcl,$(SHIFT_KEY))
-FINAL_KEY := $(call digest,flow/finish.tcl,$(ROUTE_KEY))
+# Modes whose misses the routed database repairs, one session each, before one detailed route.
+ECO_MODES := func
+ECO_KEY := $(call digest,flow/eco_repair.tcl flow/eco_route.tcl flow/corners.tcl $(foreach mode,$(ECO_MODES),constraints/$(mode).sdc) constraints/interface.sdc,$(ROUTE_KEY) $(ECO_MODES))
+FINAL_KEY := $(call digest,flow/finish.tcl,$(ECO_KEY))
 
-.PHONY: scan cts route final check-scan check-scan-bad
+.PHONY: scan cts route eco final check-scan check-scan-bad
 
 scan: $(STAMPS)/3_3_scan.$(SCAN_STITCH_KEY)
 cts: $(STAMPS)/4_3_shift.$(SHIFT_KEY)
 route: $(STAMPS)/5_route.$(ROUTE_KEY)
+eco: $(STAMPS)/5_3_eco.$(ECO_KEY)
 final: $(STAMPS)/6_final.$(FINAL_KEY)
 
 $(STAMPS)/3_3_scan.$(SCAN_STITCH_KEY): $(STAMPS)/3_2_place.$(PLACE_KEY)
@@ -28,7 +32,22 @@ $(STAMPS)/4_3_shift.$(SHIFT_KEY): $(STAMPS)/4_1_cts.$(CTS_KEY)
 $(STAMPS)/5_route.$(ROUTE_KEY): $(STAMPS)/4_3_shift.$(SHIFT_KEY)
 	$(call stage,5_route,$(OPENROAD) flow/route.tcl)
 
-$(STAMPS)/6_final.$(FINAL_KEY): $(STAMPS)/5_route.$(ROUTE_KEY)
+$(STAMPS)/5_3_eco.$(ECO_KEY): $(STAMPS)/5_route.$(ROUTE_KEY)
+	@rm -f $(STAMPS)/5_3_eco.*
+	@input=$(BUILD)/5_2_route.odb; \
+	for mode in $(ECO_MODES); do \
+	  echo "5_3_eco_$$mode: $(OPENROAD) flow/eco_repair.tcl"; \
+	  ECO_MODE=$$mode ECO_IN=$$input ECO_OUT=$(BUILD)/5_3_eco_$$mode.odb \
+	    ECO_SDC="constraints/$$mode.sdc constraints/interface.sdc" \
+	    $(OPENROAD) flow/eco_repair.tcl > $(LOGS)/5_3_eco_$$mode.log 2>&1 || { tail -n 30 $(LOGS)/5_3_eco_$$mode.log; exit 1; }; \
+	  grep "^eco " $(LOGS)/5_3_eco_$$mode.log; \
+	  input=$(BUILD)/5_3_eco_$$mode.odb; \
+	done; \
+	echo "5_3_eco_route: $(OPENROAD) flow/eco_route.tcl"; \
+	ECO_IN=$$input $(OPENROAD) flow/eco_route.tcl > $(LOGS)/5_3_eco_route.log 2>&1 || { tail -n 30 $(LOGS)/5_3_eco_route.log; exit 1; }
+	@touch $@
+
+$(STAMPS)/6_final.$(FINAL_KEY): $(STAMPS)/5_3_eco.$(ECO_KEY)
 	$(call stage,6_final,$(OPENROAD) flow/finish.tcl)
 
 # SCAN CHECK
