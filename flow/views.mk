@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
 # Keys follow the same rule as the flow stages.
 VIEWS := build/views
-VIEWS_KEY := $(call digest,flow/views.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl,$(FINAL_KEY))
+VIEWS_KEY := $(call digest,flow/views.tcl $(FLOW_SDC) constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc /opt/signoff/sdc.tcl,$(FINAL_KEY))
+TEST_MODES := shift capture bist
 # The final stage extracts once, with the single rule set of the platform, so both
 # corners read the same SPEF.
 VIEW_ENV := VIEWS_DIR=$(VIEWS) VIEW_DB=$(BUILD)/6_final.odb VIEW_SPEF=$(BUILD)/6_final.spef
@@ -19,6 +20,10 @@ $(STAMPS)/7_views_fast.$(VIEWS_KEY): $(STAMPS)/7_views_slow.$(VIEWS_KEY)
 
 $(STAMPS)/7_views.$(VIEWS_KEY): $(STAMPS)/7_views_fast.$(VIEWS_KEY)
 	@rm -f $(STAMPS)/7_views.*
+	@for mode in $(TEST_MODES); do \
+	  echo "7_views_$$mode: $(OPENROAD) flow/views.tcl"; \
+	  env $(VIEW_ENV) VIEW_CORNER=slow VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(LOGS)/7_views_$$mode.log 2>&1 || { tail -n 30 $(LOGS)/7_views_$$mode.log; exit 1; }; \
+	done
 	cp $(BUILD)/6_final.v $(VIEWS)/pfc_top.v
 	cp $(BUILD)/6_final.spef $(VIEWS)/pfc_top.spef
 	cp $(BUILD)/scan_chains.txt $(VIEWS)/scan_chains.txt

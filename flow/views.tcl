@@ -36,6 +36,22 @@ read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
 
 read_db $::env(VIEW_DB)
 
+# TEST-MODE CONSTRAINTS
+# A session for shift, capture or BIST writes only that mode's SDC, with every mean clock
+# arrival resolved, since the timing model covers the functional mode.
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
+  set ::clock_tree_built 1
+  foreach sdc [list constraints/$::env(VIEW_MODE).sdc constraints/interface.sdc] { read_sdc $sdc }
+  set sdc $views/pfc_top_$::env(VIEW_MODE).sdc
+  write_sdc -no_timestamp $sdc
+  set text [read_text $sdc]
+  if {[regsub {\ncurrent_design pfc_top\n} $text "&set_units -time ps -capacitance fF\n" text] != 1} {
+    error "$sdc has no current_design line"
+  }
+  write_text $sdc $text
+  exit
+}
+
 # PARASITICS
 if {$::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)

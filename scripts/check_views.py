@@ -355,7 +355,7 @@ def check_sdc(path, ports, instances):
     absent = sorted(pin for pin in pins if pin.rsplit("/", 1)[0] not in instances)
     if absent:
         fail(f"{path.name} names {len(absent)} pins of instances that the netlist lacks, such as {absent[0]}")
-    print(f"sdc: {len(named)} ports and {len(pins)} register pins named, all in the netlist")
+    print(f"{path.name}: {len(named)} ports and {len(pins)} register pins named, all in the netlist")
 
 
 # SPEF
@@ -458,9 +458,10 @@ def main():
     if libraries:
         read_liberty_with_sta(libraries)
 
-    sdc = read_view(views, f"{CELL}.sdc")
-    if sdc:
-        check_sdc(sdc, ports, instances)
+    for name in ("", "_shift", "_capture", "_bist"):
+        sdc = read_view(views, f"{CELL}{name}.sdc")
+        if sdc:
+            check_sdc(sdc, ports, instances)
 
     spef = read_view(views, f"{CELL}.spef")
     if spef:
