@@ -57,6 +57,53 @@ proc driver_of {iterm_or_net} {
   return [list open NULL $wire]
 }
 
+# ROUTED LENGTHS
+set routed_length [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {[info exists routed]} {
+  set lengths_file [file join [file dirname $::env(DB)] wire_lengths.tsv]
+  if {[catch {exec env DB=$::env(DB) WIRE_LENGTHS=$lengths_file openroad -python -no_init -exit \
+      [file join [file dirname [info script]] wire_lengths.py] 2>@1} message]} {
+    fail "routed lengths not read: $message"
+  } else {
+    set handle [open $lengths_file]
+    while {[gets $handle line] >= 0} {
+      lassign [split $line "\t"] name length
+      dict set routed_length $name $length
+    }
+    close $handle
+  }
+}
+
+# A hop on a routed database counts the routed length of each net that serves only the
+# chain, and the pin-to-pin distance on a net that also carries functional loads.
+proc routed_hop {iterm} {
+  set net [$iterm getNet]
+  set here [pin_xy $iterm]
+  set wire 0
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    set loads [expr {[llength [$net getITerms]] - ($driver ne "NULL")}]
+    set name [$net getName]
+    if {$loads == 1 && [dict exists $::routed_length $name]} {
+      set wire [expr {$wire + [dict get $::routed_length $name]}]
+    } elseif {$driver ne "NULL"} {
+      set wire [expr {$wire + [distance $here [pin_xy $driver]]}]
+    } else {
+      foreach bterm [$net getBTerms] { set wire [expr {$wire + [distance $here [pin_xy $bterm]]}] }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set here [pin_xy $input]
+  }
+  return $wire
+}
+
 proc clock_port {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -132,6 +179,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set source [driver_of $load]
   while 1 {
     lassign $source kind object wire
+    if {[dict size $routed_length]} { set wire [routed_hop $load] }
     set stitch_length [expr {$stitch_length + $wire}]
     if {$kind eq "port"} {
       if {$object ne $in_port} { fail "chain $chain starts at [$object getName]" }
@@ -357,9 +405,8 @@ set total 0
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set total [expr {$total + [$wire getLength]}]
+  if {[dict exists $routed_length [$net getName]]} {
+    set total [expr {$total + [dict get $routed_length [$net getName]]}]
     incr routed
   } else {
     set box [$net getTermBBox]
