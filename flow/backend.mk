@@ -8,8 +8,10 @@ CTS_KEY := $(call digest,flow/cts.tcl flow/corners.tcl $(FLOW_SDC),$(SCAN_STITCH
 SHIFT_KEY := $(call digest,flow/shift_hold.tcl $(SHIFT_SDC),$(CTS_KEY))
 ROUTE_KEY := $(call digest,flow/route.tcl,$(SHIFT_KEY))
 # Modes whose misses the routed database repairs, one session each, before one detailed route.
-ECO_MODES := func
-ECO_KEY := $(call digest,flow/eco_repair.tcl flow/eco_route.tcl flow/corners.tcl $(foreach mode,$(ECO_MODES),constraints/$(mode).sdc) constraints/interface.sdc,$(ROUTE_KEY) $(ECO_MODES))
+# None yet: the stage has not routed a patch cleanly (runs/route_second.rst), so the final
+# stage takes the routed database as it is.
+ECO_MODES :=
+ECO_KEY := $(call digest,$(if $(strip $(ECO_MODES)),flow/extract.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/corners.tcl $(foreach mode,$(ECO_MODES),constraints/$(mode).sdc) constraints/interface.sdc,/dev/null),$(ROUTE_KEY) $(ECO_MODES))
 FINAL_KEY := $(call digest,flow/finish.tcl,$(ECO_KEY))
 
 .PHONY: scan cts route eco final check-scan check-scan-bad
@@ -34,10 +36,12 @@ $(STAMPS)/5_route.$(ROUTE_KEY): $(STAMPS)/4_3_shift.$(SHIFT_KEY)
 
 $(STAMPS)/5_3_eco.$(ECO_KEY): $(STAMPS)/5_route.$(ROUTE_KEY)
 	@rm -f $(STAMPS)/5_3_eco.*
-	@input=$(BUILD)/5_2_route.odb; \
+	@if [ -z "$(strip $(ECO_MODES))" ]; then echo "5_3_eco: no modes to repair"; cp $(BUILD)/5_2_route.odb $(BUILD)/5_3_eco.odb; touch $@; exit 0; fi; \
+	input=$(BUILD)/5_2_route.odb; \
 	for mode in $(ECO_MODES); do \
-	  echo "5_3_eco_$$mode: $(OPENROAD) flow/eco_repair.tcl"; \
-	  ECO_MODE=$$mode ECO_IN=$$input ECO_OUT=$(BUILD)/5_3_eco_$$mode.odb \
+	  echo "5_3_eco_$$mode: $(OPENROAD) flow/extract.tcl flow/eco_repair.tcl"; \
+	  ECO_IN=$$input ECO_SPEF=$(BUILD)/5_3_eco_$$mode.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/5_3_extract_$$mode.log 2>&1 || { tail -n 30 $(LOGS)/5_3_extract_$$mode.log; exit 1; }; \
+	  ECO_MODE=$$mode ECO_IN=$$input ECO_OUT=$(BUILD)/5_3_eco_$$mode.odb ECO_SPEF=$(BUILD)/5_3_eco_$$mode.spef \
 	    ECO_SDC="constraints/$$mode.sdc constraints/interface.sdc" \
 	    $(OPENROAD) flow/eco_repair.tcl > $(LOGS)/5_3_eco_$$mode.log 2>&1 || { tail -n 30 $(LOGS)/5_3_eco_$$mode.log; exit 1; }; \
 	  grep "^eco " $(LOGS)/5_3_eco_$$mode.log; \

@@ -16,12 +16,9 @@ foreach {layer adjustment} {M2 0.35 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15} {
 set block [ord::get_db_block]
 
 # PARASITICS
-# Nets that keep their wires are timed on extracted parasitics. Repair estimates the nets
-# that it changes from placement.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco_$mode.spef
-foreach corner {slow fast} { read_spef -corner $corner $out/eco_$mode.spef }
+# Nets that keep their wires are timed on the parasitics that flow/extract.tcl wrote for
+# this database. Repair estimates the nets that it changes from placement.
+foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
 
 proc slack_line {label} {
   puts [format "%s: setup slow %.1f ps (total %.1f), hold fast %.1f ps (total %.1f), hold slow %.1f ps" $label \
@@ -87,5 +84,5 @@ puts "eco $mode: [expr {[llength [$block getInsts]] - [array size master_before]
   $changed nets to route"
 
 estimate_parasitics -global_routing
-slack_line "eco $mode after, at global route"
+slack_line "eco $mode after, every net estimated at global route"
 write_db $::env(ECO_OUT)
