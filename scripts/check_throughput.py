@@ -11,6 +11,7 @@ LIMIT = 1800
 PATTERNS = VERILATOR_PATTERNS + [
     r"^FIGURE lookups_per_kcycle \d+$",
     r"^sustained window: ",
+    r"^sweep with banks \d+ and \d+ loaded: \d+ cycles from the advance$",
     r"^test sustained: ",
     r"^ERROR ",
     r"^too many errors, stopping$",
