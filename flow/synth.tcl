@@ -45,7 +45,7 @@ abc {*}$abc_args {*}$dont_use_args -D $period
 
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 setundef -zero
-splitnets -ports
+splitnets
 opt_clean -purge
 insbuf -buf BUFx2_ASAP7_75t_R A Y
 
