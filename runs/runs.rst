@@ -90,3 +90,12 @@ macros.
      - 20,153 at 90% of the first iteration
      - 30,900 um2 (52%) at placement
      - route_first.rst
+   * - First routed run with SLVT timed, and the whole sign-off
+     - Routed, filled GDS; ``signoff run``
+     - -47.0 ps (signoff, SS)
+     - -408 ps
+     - -8.0 ps FF (TNS -45.8 ps)
+     - no overflow in global routing
+     - 0 router markers; drc passes
+     - 32,641 um2 of cells (54.8% with macros)
+     - route_second.rst

@@ -48,9 +48,64 @@ stage = "layout"
 reason = "scan chains and their lockup latches are added after placement"
 
 [[allow]]
+what = "constant_output"
+names = ["res0_index[10]", "res1_index[10]"]
+reason = "the bank field of resN_index is three bits wide for up to eight banks, and with four its top bit is 0"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a chain passes from one clock domain to another"
+
+# CROSSINGS
+# The functional and BIST modes use the reset synchronisers. In capture, test_mode bypasses
+# them and the tester steps every input with the capture clock, so that mode has entries
+# of its own, which come first there.
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n", "ring_rst_n", "trst_n"]
+reason = "in capture test_mode bypasses the reset synchronisers, and the tester changes the resets only between capture pulses"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["u_ring_node.cross_addr[*]_reg", "u_ring_node.cross_write_reg", "u_ring_node.cross_data[*]_reg", "u_ring_regs.cross_rdata[*]_reg", "u_ring_node.cross_req_reg", "u_ring_regs.cross_ack_reg", "u_bist.*_reg", "u_bist.fail_map[*]_reg", "u_tap.mbist_start_reg"]
+reason = "in capture every clock pulses once per pattern from one tester generator, so a crossing is a single-cycle path that the capture constraints time"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_test_ctrl.u_core_reset.stages[*]_reg", "u_test_ctrl.u_ring_core_reset.stages[*]_reg"]
+reason = "rst_n is asserted asynchronously and released through a two-stage synchroniser in each domain that it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_test_ctrl.u_core_ring_reset.stages[*]_reg", "u_test_ctrl.u_ring_node_reset.stages[*]_reg"]
+reason = "ring_rst_n is asserted asynchronously and released through a two-stage synchroniser in each domain that it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n is the asynchronous TAP reset of IEEE 1149.1, which clears the TAP controller, instruction register and shift registers directly while tck may be stopped; its release reaches the core through u_test_ctrl.u_tap_reset, and the TAP leaves Test-Logic-Reset only on tck edges with tms low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.bist_done_reg", "u_bist.bist_fail_reg", "u_bist.bist_sel_reg", "u_bist.fail_map[*]_reg", "u_bist.init_done_reg", "u_ring_node.cross_req_reg", "u_ring_regs.cross_ack_reg", "u_tap.mbist_start_reg"]
+reason = "level status and the request and acknowledge of the ring access handshake, each through a two-stage synchroniser; the BIST status is stable whenever it is read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cross_addr[*]_reg", "u_ring_node.cross_write_reg", "u_ring_node.cross_data[*]_reg"]
+reason = "held request of the ring access handshake, stable from before cross_req rises until after cross_ack is seen, and taken in clk only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_regs.cross_rdata[*]_reg"]
+to = ["u_ring_node.result_data[*]_reg"]
+reason = "read data held by the core side from before cross_ack rises, and taken in ring_clk only on the synchronised acknowledge"
 
 # PORTS
 

@@ -9,35 +9,44 @@ manager through exactly two register stages. A daisy-chained register ring loads
 The block has full scan, March C- memory BIST over nine backgrounds on all ten macros, and an IEEE 1149.1 TAP.
 
 It is one flat level, `pfc` (top module `pfc_top`), in ASAP7 at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C, built by our
-own Yosys and OpenROAD scripts driven by make.
+own Yosys and OpenROAD scripts driven by make. Because there is no lower level, every timing figure is already flat
+and no script joins the timing of several levels.
 
-![Placed design](runs/pfc_placed.png)
+![Routed design, signal metal M2 to M7](runs/pfc_routed.png)
 
-The design is **not signed off**. The flow reaches detailed placement with every check of that stage. The back-end
-scripts (scan stitching, clock trees, routing, GDS) exist, and no routed run has yet completed.
-`signoff/pending` lists every open sign-off item with its reason.
+The design is **not signed off**. The whole flow now runs to a routed, filled GDS, and the whole `signoff run` has
+been made on it once. lock, size, design, bench, coverage, mutants, placement, grid, antenna, equiv, drc, lvs, macros,
+parasitics and corners pass in every item. structure and crossings missed in that run for want of entries, and
+pass with the entries added since (`signoff run --only structure,crossings` on the same database). gatesim, rtl,
+power, ir, electrical and slack miss, and stand in `signoff/pending` with their figures. `runs/route_second.rst` is
+the record of the run.
 
 ## Targets and measured results
 
-Placement figures come from commit `ef4d3e9`, and the clock-tree and global-route figures from a run on the floorplan and power grid of commit `94afe8a`; the other rows name their runs.
+The routed figures come from the database built at commit `9b87065` and the sign-off run on it
+(`runs/route_second.rst`); placement figures come from commit `ef4d3e9`. Later commits change synthesis, the
+sign-off configuration and the own checks, and have not been through the flow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps, 30 ps setup uncertainty, 5% OCV, all modes at SS and FF | -0.73 ps worst, -1.44 ps total after placement (func, SS, ideal clocks); after the clock tree -8.2 ps at SS and -10.5 ps hold at FF, at global route -12.9 ps at SS; routed timing not measured | `runs/place_new_outline.rst`, `runs/route_first.rst` |
-| Throughput, sustained workload | at least 1,800 lookups per 1,000 cycles | 1,978 on the RTL, 1,988 on the synthesized netlist | `+test=sustained` in `signoff --only bench`; `make check-throughput` |
+| Core clock | 909 ps, 30 ps setup uncertainty, 5% OCV, all modes at SS and FF | routed and extracted: setup -47.0 ps at SS (47 endpoints, input paths into the descriptor stage and bank registers), hold -8.0 ps at FF (21 endpoints on walker SRAM write data); global route had +0.2 ps and +5.1 ps | `runs/route_second.rst`, `signoff run` |
+| Throughput, sustained workload | at least 1,800 lookups per 1,000 cycles | 1,978 on the RTL, 1,981 on the final netlist | `+test=sustained`; `make check-throughput NETLIST=build/flow/6_final.v` |
 | Lookup latency without contention | within 12 cycles, stale hits included | hit and miss 8, stale hit 11 | `+test=latency` |
 | Descriptor bus | exactly two cycles | two cycles | every bench run |
-| Memory BIST | passes in under 50,000 cycles on the routed netlist | 23,718 cycles through the TAP on the RTL, 23,758 on the synthesized netlist; routed netlist not built | `+test=tap_bist`; `make check-mbist NETLIST=build/flow/1_synth.v` |
-| Scan | 16 chains within ten flops, ordered by placement | 1,104 or 1,105 flops per chain, 3 lockup latches | `runs/route_first.rst` |
-| Scan-stitch wire | at most 3% of routed wirelength | 3.80% of placed half-perimeter (3.21% in the first trial); routed not measured | `runs/route_first.rst` |
-| Outline and utilization | 2:1, long side north to south, 52% | core 172.044 x 343.98 um, 51.9% | `make check-utilization` |
-| SLVT share | at most 25% of cells | 96 of 81,973 cells (0.12%) after placement | `make check-slvt` |
-| Size | about 50,000 placed cells, ten SRAM macros | 73,158 synthesized cells, 81,973 placed, ten macros | synthesis, placement |
-| Static IR drop | 2.4% per rail at peak power (3% at 1.25 times peak) | not run | needs the routed database |
-| Mutants | sign-off bar: 85% of 30 over all modules, 70% of 20 in control logic | 28 of 30, 20 of 20 | `signoff --only mutants` |
+| Memory BIST | passes in under 50,000 cycles on the routed netlist | 23,758 cycles through the TAP on the final netlist | `make check-mbist NETLIST=build/flow/6_final.v` |
+| Scan | 16 chains within ten flops, ordered by placement | 1,104 or 1,105 flops per chain, 3 lockup latches, worst run 0.96 times its nearest-neighbour tour; shift simulation passes all 16 chains on the final netlist | `scripts/check_scan.tcl`, `make check-scan-shift` |
+| Scan-stitch wire | at most 3% of routed wirelength | 3.15% (31,375 of 997,005 um), **missed** | `scripts/check_scan.tcl` on `6_final.odb` |
+| Outline and utilization | 2:1, long side north to south, 52% | core 172.044 x 343.98 um; 51.9% placed, 54.8% final after the tree and hold buffers, **outside** the 52 +/- 2 band of `make check-utilization` | `make check-utilization` |
+| SLVT share | at most 25% of cells | 297 of 100,779 cells (0.29%) | `make check-slvt` on `6_final.odb` |
+| Size | about 50,000 placed cells, ten SRAM macros | 73,158 synthesized cells, 100,779 final cells (taps and fill not counted), ten macros | synthesis, `check-slvt` |
+| Static IR drop | 2.4% per rail at peak power (3% at 1.25 times peak) | not measured: the power check could not run the workload (see `signoff/pending`) | `signoff run` |
+| Routing | no router marker, M2 to M7 only | 0 markers after 7 iterations, 995,913 um of wire, 1,125,048 vias | `runs/route_second.rst` |
+| Mutants | sign-off bar: 85% of 30 over all modules, 70% of 20 in control logic | passes; three survivors listed below | `signoff --only mutants` |
 | Coverage | sign-off bar: 90% of lines and branches | passes | `signoff --only coverage` |
 
 Figures from the SRAMs rest on their abstracts and typical-only timing models (derated by 10%) and are estimates.
+The SDC sets no transition limit on the clock trees, so there is no own clock-slew check; sign-off's electrical
+check judges every pin against the Liberty limit.
 
 ## RTL freeze
 
@@ -52,18 +61,24 @@ Closed:
 - the specification, interface, integration notes and design review table in `doc/`;
 - the reference model, the scheduler cycle model and two Murphi ordering models in `model/`;
 - the full-size RTL with all ten macros, its testbench of twelve runs, coverage and mutants;
-- the second review's four cases: kept words reserved at grant, ring writes retried until initialization is done,
-  a set-sequence frame after `ring_rst_n`, and March C- over nine backgrounds; each has a bench case;
-- constraints for the four modes and the flow through placement, with CI.
+- the second review's four cases, each with a bench case;
+- constraints for the four modes, and the flow from synthesis to a routed, filled GDS with scan stitching, clock
+  trees, repair at both corners, routing on M2 to M7 and an M8/M9 mesh fed from bumps on a 50 um pitch;
+- the whole `signoff run` on that GDS, and the own checks on it: four-state reset (0 unknown of 21,711 samples on
+  the final netlist), SLVT share, MBIST through the TAP, throughput and the scan shift simulation pass.
 
 Open:
-- timing after the clock tree and routing, in every mode and at both corners, is not closed (see the first row);
-- the first detailed route stopped on SRAM pins that lay off the M4 grid or under M5 straps; the floorplan and grid
-  now give every macro pin an access point, but no routed database has been committed with its figures, so there
-  is no GDS, final netlist, parasitics, power or IR figure, and the whole sign-off run has not been made;
-- the shift-mode hold exception for crossings into data and gate-enable pins is in `constraints/shift.sdc` but has
-  not yet been through a back-end run;
-- the hand-off views (LEF abstract, Liberty model, SPEF and the test protocol's chain list from a routed block).
+- setup and hold at the routed stage, and 102 pins over the slew limit (`signoff/pending`). The ECO stage
+  (`make eco`) is written but has not yet routed a patch cleanly, so it runs with no modes;
+- synthesis split the ports into single bits, so gatesim, power and IR could not run the bench on the final
+  netlist. `flow/synth.tcl` now keeps the buses, which needs the whole flow again;
+- the rtl check finds 2,511 registers whose next state differs from the RTL, behind 148 RTL registers that lost
+  their names in synthesis;
+- the scan-stitch share (3.15%) and the final utilization (54.8%) miss their targets;
+- three mutant survivors: an SRAM enable stuck on, which only adds reads while the macro is idle; a read-back
+  guard that the ring handshake never exercises; and `way_hit[3] && way_old[3]` stuck at 0 in the bank's
+  `stale_high`, which the bench does not yet observe;
+- the hand-off views were written from the routed database, but no chip top has read them.
 
 ## Running it
 
@@ -79,11 +94,13 @@ targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place` | the flow to detailed placement, each stage keyed by the content of its inputs |
-| `make scan`, `cts`, `route`, `final` | scan stitching, clock trees and repair, routing, fill and GDS |
+| `make scan`, `cts`, `route`, `eco`, `final` | scan stitching, clock trees and repair, routing, ECO repair on the routed database, fill and GDS |
+| `make views` | the hand-off views: abstract LEF, Liberty model per corner, SDC of every mode, SPEF, netlist, chain list |
 | `make signoff` | the whole flow, `signoff run` on every check, and the project's own checks |
-| `make checks` | four-state reset check, SLVT share, utilization, MBIST through the TAP, netlist throughput |
-| `make checks-bad`, `check-floorplan-bad`, `check-scan-bad` | the same checks on bad inputs from `tests/cases/`, which they must reject |
-| `make check-scan` | chain balance, placement order and stitching wire on the final block |
+| `make checks` | four-state reset check, SLVT share, utilization, MBIST through the TAP, netlist throughput, scan shift through every chain |
+| `make checks-bad`, `check-floorplan-bad`, `check-scan-bad`, `check-views-bad` | the same checks on bad inputs from `tests/cases/`, which they must reject |
+| `make check-scan`, `check-views` | chain balance, placement order and stitching wire on the final block; the views well formed |
+| `make bump-sources` | prints the supply bump feed points that `signoff/pfc.toml` holds for the drop analysis |
 | `make model` | the reference model self-test, the cycle model and the Murphi models (needs rumur) |
 
 `NUM_THREADS` sets the thread count of every OpenROAD run (default 4). Build output goes to `build/`.
