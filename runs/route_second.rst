@@ -194,9 +194,9 @@ Own checks on the final database and netlist
    * - MBIST through the TAP, Verilator
      - pass, 23,758 cycles (limit 50,000)
    * - Throughput, Verilator
-     - 1,981 lookups per 1,000 cycles and BENCH PASS; the check first
-       stopped on a bench line that its parser did not know, which is now
-       listed
+     - pass, 1,981 lookups per 1,000 cycles (limit 1,800); the check first
+       stopped on a bench line that its parser did not know, which it now
+       accepts
    * - Scan shift, Icarus
      - pass, 16 chains, 17,669 flops
    * - Scan chains
