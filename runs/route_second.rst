@@ -124,6 +124,13 @@ netlist of this run (``build/signoff/pfc``). The checks and their results:
        electrical, slack
    * - Not applicable
      - frozen, rebuilt
+   * - Not reported
+     - routing, clocks, sdc, constrained, exceptions, record
+
+The run was stopped before the last six reported. Its constraint audits took
+about 30 minutes a mode at SS (func and capture finished, shift and BIST were
+running), and the routing check was re-checking a few marker tiles, each in
+halves of about three minutes. The router itself had ended with 0 markers.
 
 Placement, grid, equiv, drc, lvs, macros, parasitics and corners were
 reported as failing only because ``signoff/pending`` still held their rows from
@@ -157,6 +164,33 @@ before routing. Those rows are gone.
   being the pending row that is now gone). The TAP reset, the capture-mode
   resets and the capture-mode handshake are listed as ``other`` and are not
   verified by the check.
+
+Worst slack per mode and corner, from the slack check (the passing items give
+no figure in the summary; 77 of 84 passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Hold FF
+     - Setup FF, hold SS
+   * - func
+     - -47.0 ps, 47 endpoints
+     - -8.0 ps, 21 endpoints
+     - pass
+   * - shift
+     - pass
+     - -8.0 ps, 21 endpoints
+     - pass
+   * - capture
+     - -47.0 ps, 47 endpoints
+     - -8.0 ps, 21 endpoints
+     - pass
+   * - bist
+     - -47.0 ps, 47 endpoints
+     - -8.0 ps, 21 endpoints
+     - pass
 
 Worst setup path at SS, func (excerpt of ``timing/func/SS/setup.rpt``):
 

@@ -18,14 +18,18 @@ The design is **not signed off**. The whole flow now runs to a routed, filled GD
 been made on it once. lock, size, design, bench, coverage, mutants, placement, grid, antenna, equiv, drc, lvs, macros,
 parasitics and corners pass in every item. structure and crossings missed in that run for want of entries, and
 pass with the entries added since (`signoff run --only structure,crossings` on the same database). gatesim, rtl,
-power, ir, electrical and slack miss, and stand in `signoff/pending` with their figures. `runs/route_second.rst` is
-the record of the run.
+power, ir, electrical and slack miss, and stand in `signoff/pending` with their figures. routing, clocks, sdc,
+constrained, exceptions and record had not reported when the run was stopped, because its constraint audits take
+about 30 minutes a mode on this block; they stand in `signoff/pending` too. `runs/route_second.rst` is the record
+of the run.
 
 ## Targets and measured results
 
 The routed figures come from the database built at commit `9b87065` and the sign-off run on it
 (`runs/route_second.rst`); placement figures come from commit `ef4d3e9`. Later commits change synthesis, the
-sign-off configuration and the own checks, and have not been through the flow.
+sign-off configuration and the own checks, and have not been through the flow. The chain check and the hand-off
+views on the final database were run by direct commands, since `make` would first rebuild the flow after the
+synthesis change.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,7 +44,7 @@ sign-off configuration and the own checks, and have not been through the flow.
 | SLVT share | at most 25% of cells | 297 of 100,779 cells (0.29%) | `make check-slvt` on `6_final.odb` |
 | Size | about 50,000 placed cells, ten SRAM macros | 73,158 synthesized cells, 100,779 final cells (taps and fill not counted), ten macros | synthesis, `check-slvt` |
 | Static IR drop | 2.4% per rail at peak power (3% at 1.25 times peak) | not measured: the power check could not run the workload (see `signoff/pending`) | `signoff run` |
-| Routing | no router marker, M2 to M7 only | 0 markers after 7 iterations, 995,913 um of wire, 1,125,048 vias | `runs/route_second.rst` |
+| Routing | no router marker, M2 to M7 only | the router ended with 0 markers after 7 iterations (995,913 um of wire, 1,125,048 vias); sign-off's own routing check had not reported | `runs/route_second.rst` |
 | Mutants | sign-off bar: 85% of 30 over all modules, 70% of 20 in control logic | passes; three survivors listed below | `signoff --only mutants` |
 | Coverage | sign-off bar: 90% of lines and branches | passes | `signoff --only coverage` |
 
