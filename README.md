@@ -75,7 +75,8 @@ Open:
 - setup and hold at the routed stage, and 102 pins over the slew limit (`signoff/pending`). The ECO stage
   (`make eco`) is written but has not yet routed a patch cleanly, so it runs with no modes;
 - synthesis split the ports into single bits, so gatesim, power and IR could not run the bench on the final
-  netlist. `flow/synth.tcl` now keeps the buses, which needs the whole flow again;
+  netlist. `flow/synth.tcl` now keeps the buses, which needs the whole flow again (`make ci-flow` passes with it
+  on a clean clone, through global placement and its checks in every mode);
 - the rtl check finds 2,511 registers whose next state differs from the RTL, behind 148 RTL registers that lost
   their names in synthesis;
 - the scan-stitch share (3.15%) and the final utilization (54.8%) miss their targets;
