@@ -22,10 +22,21 @@ foreach {layer adjustment} {M2 0.35 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15} {
 }
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/5_1_congestion.rpt
 
+# SRAM HOLD MARGIN
+# Extraction read the write-data hold at the walker SRAM 13 ps worse than this estimate
+# (runs/route_second.rst), so repair here works to 20 ps more at every SRAM clock pin.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set_clock_uncertainty -hold 28 [sta::find_pin "[$inst getName]/clk"]
+}
+
 # TIMING AT GLOBAL ROUTE
+# Extraction read the slew of long scan-enable branches up to 20% above this estimate, so
+# slew is repaired to 20% inside the limit.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -27,6 +27,16 @@ foreach lib [concat $liberty_files $macro_files] {
 read_slang --top pfc_top {*}$::env(RTL_FILES)
 hierarchy -check -top pfc_top
 
+# REGISTER ARRAYS
+# Unpacked arrays of registers are mapped to flops one word each before the memory passes
+# can widen them or fold their output registers into read ports. Each flop then keeps the
+# name of its array element (kept_bucket[2][5]), which the register-by-register comparison
+# with the RTL needs.
+yosys proc
+opt_clean
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 synth -top pfc_top -flatten -noabc
 
