@@ -1490,6 +1490,61 @@ module pfc_tb;
   endtask
 
   // LATENCY
+  // Flow k of a fresh bucket is filled in round k, so it takes way k. The way 3 flows are looked up once
+  // the advance is seen in STATUS, before the walker reaches these top buckets, and every cell of the new
+  // policy differs from the old one, so an old verdict returned as current shows a missed stale hit.
+  task automatic stale_last_way();
+    int          ways [4][$];
+    int          bucket_flows [$];
+    int          id;
+    int          bucket;
+    int          stale_before;
+    logic [31:0] status;
+
+    /*verilator unroll_disable*/
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      bucket = top_free_bucket(bank);
+      /*verilator unroll_disable*/
+      for (int way = 0; way < 4; way++) begin
+        id = new_flow(bank, bucket, 4, 7'($urandom_range(2)), 7'($urandom_range(63)));
+        ways[way].push_back(id);
+        bucket_flows.push_back(id);
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int way = 0; way < 4; way++) begin
+      /*verilator unroll_disable*/
+      foreach (ways[way][i])
+        offer_fill(ways[way][i], flows[ways[way][i]].src, flows[ways[way][i]].dst);
+      settle_traffic();
+    end
+    check_flows(ways[3]);
+
+    // new policy and advance
+    change_policy(3);
+    advance_epoch();
+    /*verilator unroll_disable*/
+    for (int poll = 0; poll < 50; poll++) begin
+      read_status(status);
+      if (int'(status[7:0]) == epoch_low)
+        break;
+    end
+    if (int'(status[7:0]) != epoch_low)
+      fail("epoch advance did not take effect");
+
+    // A stale hit and a walker refresh both give the new verdict, so only that one is allowed.
+    /*verilator unroll_disable*/
+    foreach (ways[3][i])
+      flows[ways[3][i]].verdicts = flow_mask(ways[3][i]);
+    stale_before = count_stale;
+    check_flows(ways[3]);
+    if (count_stale - stale_before != NUM_BANKS)
+      fail($sformatf("%0d stale hits in way 3 after the advance, expected one in each of %0d banks",
+                     count_stale - stale_before, NUM_BANKS));
+    settle_epoch();
+    check_flows(bucket_flows);
+  endtask
+
   task automatic test_latency();
     int          ids [$];
     int          buckets [4] = '{8'h00, 8'hFF, 8'h7F, 8'h80};
@@ -1561,6 +1616,9 @@ module pfc_tb;
       drain_lookups();
     end
     latency_mode = 0;
+
+    // stale hits in the last way of a full bucket
+    stale_last_way();
   endtask
 
   // ORDER AND BANK CONTENTION
