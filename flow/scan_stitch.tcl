@@ -81,7 +81,7 @@ set port_xs {}
 set port_ys {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach port {scan_in scan_out} {
-    lassign [port_centre "$port\\\[$chain\\\]"] x y
+    lassign [port_centre "$port\[$chain\]"] x y
     lappend port_xs $x
     lappend port_ys $y
   }
@@ -336,8 +336,8 @@ proc run_order {points start end} {
 set chain_flops [dict create]
 set sector 0
 foreach index $chains points $sectors {
-  set start [lrange [port_centre "scan_in\\\[$index\\\]"] 0 1]
-  set finish [lrange [port_centre "scan_out\\\[$index\\\]"] 0 1]
+  set start [lrange [port_centre "scan_in\[$index\]"] 0 1]
+  set finish [lrange [port_centre "scan_out\[$index\]"] 0 1]
   set order [run_order $points $start $finish]
   if {$sector == $mixed && $other_count} {
     lassign [centroid $other_flops] x y
@@ -413,10 +413,10 @@ set scan_length 0
 
 dict for {index order} $chain_flops {
   # scan input buffer at the port
-  lassign [port_centre "scan_in\\\[$index\\\]"] pin_x pin_y bterm
+  lassign [port_centre "scan_in\[$index\]"] pin_x pin_y bterm
   set input_net [$bterm getNet]
   if {$input_net eq "NULL"} {
-    set input_net [odb::dbNet_create $block "scan_in\\\[$index\\\]"]
+    set input_net [odb::dbNet_create $block "scan_in\[$index\]"]
     $bterm connect $input_net
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
@@ -457,7 +457,7 @@ dict for {index order} $chain_flops {
 
   # The tie or buffer that held scan_out low gives way to a gate on the last flop. The
   # output stays low outside shift, as in the RTL, since the gate takes scan_en too.
-  lassign [port_centre "scan_out\\\[$index\\\]"] pin_x pin_y bterm
+  lassign [port_centre "scan_out\[$index\]"] pin_x pin_y bterm
   set port_net [$bterm getNet]
   set old_driver [$port_net getFirstOutput]
   if {$old_driver ne "NULL"} {

@@ -157,8 +157,8 @@ set chains [dict create]
 set on_chain [dict create]
 set stitch_length 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set out_port [$block findBTerm "scan_out\\\[$chain\\\]"]
-  set in_port [$block findBTerm "scan_in\\\[$chain\\\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
   if {$out_port eq "NULL" || $in_port eq "NULL"} {
     fail "chain $chain has no scan_in or scan_out port"
     continue

@@ -34,7 +34,7 @@ proc flop_output {inst} { [$inst findITerm QN] getNet }
 
 # The data input of the AND that drives scan_out.
 proc scan_out_gate {chain} {
-  set net [[[ord::get_db_block] findBTerm "scan_out\\\[$chain\\\]"] getNet]
+  set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
   set inst [[$net getFirstOutput] getInst]
   while {[string match BUF* [[$inst getMaster] getName]]} {
     set inst [[[$inst findITerm A] getNet] getFirstOutput]
