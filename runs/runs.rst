@@ -99,3 +99,12 @@ macros.
      - 0 router markers; drc passes
      - 32,641 um2 of cells (54.8% with macros)
      - route_second.rst
+   * - Port buses and register names kept, second routed run, whole sign-off
+     - Routed, filled GDS; ``signoff run``
+     - -28.6 ps (signoff, SS)
+     - -617 ps
+     - -2.6 ps FF (TNS -3.9 ps)
+     - no overflow in global routing
+     - 0 router markers; drc passes
+     - 32,571 um2 of cells (54.7% with macros)
+     - route_third.rst

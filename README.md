@@ -14,75 +14,73 @@ and no script joins the timing of several levels.
 
 ![Routed design, signal metal M2 to M7](runs/pfc_routed.png)
 
-The design is **not signed off**. The whole flow now runs to a routed, filled GDS, and the whole `signoff run` has
-been made on it once. lock, size, design, bench, coverage, mutants, placement, grid, antenna, equiv, drc, lvs, macros,
-parasitics and corners pass in every item. structure and crossings missed in that run for want of entries, and
-pass with the entries added since (`signoff run --only structure,crossings` on the same database). gatesim, rtl,
-power, ir, electrical and slack miss, and stand in `signoff/pending` with their figures. routing, clocks, sdc,
-constrained, exceptions and record had not reported when the run was stopped, because its constraint audits take
-about 30 minutes a mode on this block; they stand in `signoff/pending` too. `runs/route_second.rst` is the record
-of the run.
+The design is **not signed off**. The whole flow runs from a clean checkout to a routed, filled GDS, and the whole
+`signoff run` has been made on it (`runs/route_third.rst`). lock, size, structure, design, bench,
+coverage, equiv, grid, lvs, mutants, drc, macros, crossings, placement, parasitics, corners, gatesim, rtl and power
+pass in every item (gatesim, rtl and power failed only on the rows that `signoff/pending` still held for them, which
+are gone); antenna, frozen and rebuilt have nothing to judge. slack and electrical miss and stand in
+`signoff/pending` with their figures. routing, clocks, sdc, constrained, exceptions, ir and record had not
+reported when this was written, since the constraint audits take 30 to 40 minutes a mode at SS and run two at a
+time; they stand in `signoff/pending` as not reported.
 
 ## Targets and measured results
 
-The routed figures come from the database built at commit `9b87065` and the sign-off run on it
-(`runs/route_second.rst`); placement figures come from commit `ef4d3e9`. Later commits change synthesis, the
-sign-off configuration and the own checks, and have not been through the flow. The chain check and the hand-off
-views on the final database were run by direct commands, since `make` would first rebuild the flow after the
-synthesis change.
+The routed figures come from the database that `make final NUM_THREADS=8` built from commit `d6d2dfc` on an empty
+build folder, and from the whole `signoff run --record` on it (`runs/route_third.rst`). Later commits change only
+documents, run records and `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps, 30 ps setup uncertainty, 5% OCV, all modes at SS and FF | routed and extracted: setup -47.0 ps at SS (47 endpoints, input paths into the descriptor stage and bank registers), hold -8.0 ps at FF (21 endpoints on walker SRAM write data); global route had +0.2 ps and +5.1 ps | `runs/route_second.rst`, `signoff run` |
+| Core clock | 909 ps, 30 ps setup uncertainty, 5% OCV, all modes at SS and FF | routed and extracted: setup -28.6 ps at SS (63 endpoints, walker-to-bank paths through a fanout tree and hold buffers), hold -2.6 ps at FF (3 scan-input endpoints); global route had -13.4 ps and -3.7 ps | `runs/route_third.rst`, `signoff run` |
 | Throughput, sustained workload | at least 1,800 lookups per 1,000 cycles | 1,978 on the RTL, 1,981 on the final netlist | `+test=sustained`; `make check-throughput NETLIST=build/flow/6_final.v` |
 | Lookup latency without contention | within 12 cycles, stale hits included | hit and miss 8, stale hit 11 | `+test=latency` |
-| Descriptor bus | exactly two cycles | two cycles | every bench run |
+| Descriptor bus | exactly two cycles | two cycles | every bench run, and gatesim on the final netlist |
 | Memory BIST | passes in under 50,000 cycles on the routed netlist | 23,758 cycles through the TAP on the final netlist | `make check-mbist NETLIST=build/flow/6_final.v` |
-| Scan | 16 chains within ten flops, ordered by placement | 1,104 or 1,105 flops per chain, 3 lockup latches, worst run 0.96 times its nearest-neighbour tour; shift simulation passes all 16 chains on the final netlist | `scripts/check_scan.tcl`, `make check-scan-shift` |
-| Scan-stitch wire | at most 3% of routed wirelength | 3.15% (31,375 of 997,005 um), **missed** | `scripts/check_scan.tcl` on `6_final.odb` |
-| Outline and utilization | 2:1, long side north to south, 52% | core 172.044 x 343.98 um; 51.9% placed, 54.8% final after the tree and hold buffers, **outside** the 52 +/- 2 band of `make check-utilization` | `make check-utilization` |
-| SLVT share | at most 25% of cells | 297 of 100,779 cells (0.29%) | `make check-slvt` on `6_final.odb` |
-| Size | about 50,000 placed cells, ten SRAM macros | 73,158 synthesized cells, 100,779 final cells (taps and fill not counted), ten macros | synthesis, `check-slvt` |
-| Static IR drop | 2.4% per rail at peak power (3% at 1.25 times peak) | not measured: the power check could not run the workload (see `signoff/pending`) | `signoff run` |
-| Routing | no router marker, M2 to M7 only | the router ended with 0 markers after 7 iterations (995,913 um of wire, 1,125,048 vias); sign-off's own routing check had not reported | `runs/route_second.rst` |
-| Mutants | sign-off bar: 85% of 30 over all modules, 70% of 20 in control logic | passes; three survivors listed below | `signoff --only mutants` |
-| Coverage | sign-off bar: 90% of lines and branches | passes | `signoff --only coverage` |
+| Scan | 16 chains within ten flops, ordered by placement | 1,103 or 1,104 flops per chain, 3 lockup latches, worst run 0.98 times its nearest-neighbour tour; shift simulation passes all 16 chains (17,653 flops) on the final netlist | `scripts/check_scan.tcl`, `make check-scan-shift` |
+| Scan-stitch wire | at most 3% of routed wirelength | 3.16% (30,771 of 972,892 um), **missed** | `scripts/check_scan.tcl` on `6_final.odb` |
+| Outline and utilization | 2:1, long side north to south, 52% | core 172.044 x 343.98 um; 52% placed, 54.69% final after the tree and hold buffers, **outside** the 52 +/- 2 band of `make check-utilization` | `make check-utilization` |
+| SLVT share | at most 25% of cells | 301 of 101,690 cells (0.30%) | `make check-slvt` on `6_final.odb` |
+| Size | about 50,000 placed cells, ten SRAM macros | 75,222 synthesized cells, 101,690 final cells (taps and fill not counted), ten macros | synthesis, `check-slvt` |
+| Power at peak | reported per macro (review finding DR-3) | 78.1 mW in all on the `+test=peak` window, of which 32.3 mW in the ten macros (3.10 to 3.30 mW each) | `signoff run` power |
+| Static IR drop | 2.4% per rail at peak power (3% at 1.25 times peak) | not reported yet (see `signoff/pending`) | `signoff run` ir |
+| Routing | no router marker, M2 to M7 only | the router ended with 0 markers after 8 iterations (971,836 um of wire, 1,110,532 vias); sign-off's routing check had not reported | `runs/route_third.rst` |
+| Mutants | sign-off bar: 85% of 30 over all modules, 70% of 20 in control logic | passes; two survivors listed below | `signoff run` mutants |
+| Coverage | sign-off bar: 90% of lines and branches | passes, and runs in CI (`make ci`) | `signoff run` coverage |
 
-Figures from the SRAMs rest on their abstracts and typical-only timing models (derated by 10%) and are estimates.
-The SDC sets no transition limit on the clock trees, so there is no own clock-slew check; sign-off's electrical
-check judges every pin against the Liberty limit.
+Figures from the SRAMs rest on their abstracts and typical-only timing and power models (derated by 10%) and are
+estimates. The SDC sets no transition limit on the clock trees, so there is no own clock-slew check; sign-off's
+electrical check judges every pin against the Liberty limit.
 
 ## RTL freeze
 
 The RTL is frozen at commit `ef4d3e9`. Its placement measures 13,878 um2 of standard cells (taps, fill and decap
 not counted) and 16,822 um2 of macros. At 52% utilization and 2:1 with the long side north to south this gives a
 core of 172.044 x 343.98 um (59,180 um2, 3,186 sites by 1,274 rows) and, with 2.16 um on each side, a die of
-176.364 x 348.30 um (61,428 um2). Later RTL changes need a reason from a report, a review or a failing test.
+176.364 x 348.30 um (61,428 um2). Later RTL changes need a reason from a report, a review or a failing test; none
+has been made since the freeze (later commits change synthesis, the flow, the bench and the checks).
 
 ## What is closed and open
 
 Closed:
 - the specification, interface, integration notes and design review table in `doc/`;
 - the reference model, the scheduler cycle model and two Murphi ordering models in `model/`;
-- the full-size RTL with all ten macros, its testbench of twelve runs, coverage and mutants;
+- the full-size RTL with all ten macros, its testbench, coverage (in CI) and mutants;
 - the second review's four cases, each with a bench case;
 - constraints for the four modes, and the flow from synthesis to a routed, filled GDS with scan stitching, clock
   trees, repair at both corners, routing on M2 to M7 and an M8/M9 mesh fed from bumps on a 50 um pitch;
-- the whole `signoff run` on that GDS, and the own checks on it: four-state reset (0 unknown of 21,711 samples on
+- synthesis keeps the port buses and the names of register arrays, so gatesim and power run the bench on the
+  final netlist and the rtl check pairs every register;
+- the whole `signoff run` on the GDS, and the own checks on it: four-state reset (0 unknown of 21,711 samples on
   the final netlist), SLVT share, MBIST through the TAP, throughput and the scan shift simulation pass.
 
 Open:
-- setup and hold at the routed stage, and 102 pins over the slew limit (`signoff/pending`). The ECO stage
-  (`make eco`) is written but has not yet routed a patch cleanly, so it runs with no modes;
-- synthesis split the ports into single bits, so gatesim, power and IR could not run the bench on the final
-  netlist. `flow/synth.tcl` now keeps the buses, which needs the whole flow again (`make ci-flow` passes with it
-  on a clean clone, through global placement and its checks in every mode);
-- the rtl check finds 2,511 registers whose next state differs from the RTL, behind 148 RTL registers that lost
-  their names in synthesis;
-- the scan-stitch share (3.15%) and the final utilization (54.8%) miss their targets;
-- three mutant survivors: an SRAM enable stuck on, which only adds reads while the macro is idle; a read-back
-  guard that the ring handshake never exercises; and `way_hit[3] && way_old[3]` stuck at 0 in the bank's
-  `stale_high`, which the bench does not yet observe;
+- setup (-28.6 ps at SS) and hold (-2.6 ps at FF) at the routed stage, and 76 pins over the slew limit behind one
+  buffer (`signoff/pending`). The ECO stage (`make eco`) is written but has not yet routed a patch cleanly, so it
+  runs with no modes;
+- routing, clocks, sdc, constrained, exceptions, ir and record of the whole run had not reported;
+- the scan-stitch share (3.16%) and the final utilization (54.69%) miss their targets;
+- two mutant survivors: an SRAM enable stuck on, which only adds reads while the macro is idle, and a read-back
+  guard that the ring handshake never exercises;
 - the hand-off views were written from the routed database, but no chip top has read them.
 
 ## Running it
