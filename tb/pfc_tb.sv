@@ -1270,6 +1270,18 @@ module pfc_tb;
     ring_write(REG_EPOCH_ADVANCE, 32'($urandom));
   endtask
 
+  // Polls STATUS until it shows the epoch of the last advance, before the walker has swept far.
+  task automatic await_epoch_status();
+    logic [31:0] status;
+    /*verilator unroll_disable*/
+    for (int poll = 0; poll < 50; poll++) begin
+      read_status(status);
+      if (int'(status[7:0]) == epoch_low)
+        return;
+    end
+    fail("epoch advance did not take effect");
+  endtask
+
   // Waits for the sweep and any pending advance, then every entry holds the verdict of the matrix.
   task automatic settle_epoch();
     logic [31:0] status;
@@ -1499,7 +1511,6 @@ module pfc_tb;
     int          id;
     int          bucket;
     int          stale_before;
-    logic [31:0] status;
 
     /*verilator unroll_disable*/
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -1523,14 +1534,7 @@ module pfc_tb;
     // new policy and advance
     change_policy(3);
     advance_epoch();
-    /*verilator unroll_disable*/
-    for (int poll = 0; poll < 50; poll++) begin
-      read_status(status);
-      if (int'(status[7:0]) == epoch_low)
-        break;
-    end
-    if (int'(status[7:0]) != epoch_low)
-      fail("epoch advance did not take effect");
+    await_epoch_status();
 
     // A stale hit and a walker refresh both give the new verdict, so only that one is allowed.
     /*verilator unroll_disable*/
@@ -1549,7 +1553,6 @@ module pfc_tb;
     int          ids [$];
     int          buckets [4] = '{8'h00, 8'hFF, 8'h7F, 8'h80};
     int          order [4] = '{2, 3, 0, 1};
-    logic [31:0] status;
 
     check_hash_reference();
     bring_up();
@@ -1594,14 +1597,7 @@ module pfc_tb;
     latency_mode = 1;
     change_policy(3);
     advance_epoch();
-    /*verilator unroll_disable*/
-    for (int poll = 0; poll < 50; poll++) begin
-      read_status(status);
-      if (int'(status[7:0]) == epoch_low)
-        break;
-    end
-    if (int'(status[7:0]) != epoch_low)
-      fail("epoch advance did not take effect");
+    await_epoch_status();
     /*verilator unroll_disable*/
     foreach (order[i]) begin
       offer_flow(i % 2, ids[order[i]]);
