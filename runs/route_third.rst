@@ -105,6 +105,19 @@ registers around them at the clock-tree stage (placement estimate). Eight of
 the ten lie in the 20 to 50 ps window; ``bank[2].u_bank.u_mem_lo`` is 57 ps
 ahead, and none is late.
 
+ECO trial
+---------
+
+The ECO stage was tried by hand on this routed database in a folder of its
+own, with func as its one mode, while the sign-off run went on. Extraction
+took one minute. Repair on the extracted parasitics added 14 cells and left
+106 nets to route (before: setup -28.6 ps at SS, hold -2.6 ps at FF). Its
+detailed route then worked through the whole die, not only the 106 nets: after
+20 minutes it stood at 30% of its first iteration with 652 markers and 36 GB
+of memory, and it was stopped so as not to starve the sign-off run. The stage
+stays with no modes; routing only the changed nets (for example with the other
+nets' wires fixed) is the next step.
+
 Sign-off
 --------
 
@@ -118,19 +131,20 @@ the final database and GDS of this run and on its synthesized netlist. The check
      - Checks
    * - Pass
      - lock, size, structure, design, bench, coverage, equiv, grid, lvs,
-       mutants, drc, macros, crossings, placement, parasitics, corners;
-       gatesim, rtl and power in every item but their stale pending rows
+       mutants, drc, macros, crossings, placement, parasitics, corners, goals
+   * - Pass but for a stale pending row
+     - gatesim, rtl, power, routing, clocks, sdc, constrained, exceptions,
+       record
    * - Miss
-     - electrical, slack
+     - slack, electrical, ir
    * - Not applicable
-     - antenna (no rules in the kit), frozen, rebuilt
-   * - Not reported yet
-     - routing, clocks, sdc, constrained, exceptions, ir, levels, goals,
-       faults, record
+     - antenna (no rules in the kit), frozen, rebuilt, levels, faults
 
-gatesim, rtl and power reported only the stale rows that ``signoff/pending``
-still held from the last run (each ``nothing fails under the pending row``);
-every other item of the three passed, and the rows are gone.
+The run took 2 h 14 min at 12 jobs. Its verdict was SIGNOFF FAIL: nine checks
+failed only on the item that ``signoff/pending`` still held for them from the
+last run (``nothing fails under the pending row``), and every other item of
+those nine passed. The rows are gone. The constraint audits ran at SS, about
+40 minutes a mode, two at a time.
 
 - **gatesim.** The bench passes on the synthesized and the final netlist from
   three random starts and from all ones (24 items), now that the netlist has
@@ -139,22 +153,42 @@ every other item of the three passed, and the rows are gone.
   56,882 compare points rest on 20,000 random cycles rather than a proof
   (``lookup[0].u_hash.stage1_index_high[14]`` and more).
 - **Power (review finding DR-3).** On the steady window of ``+test=peak``
-  (4,739 to 7,012 ns), the design draws 78.1 mW, of which the ten macros draw
-  32.3 mW: each of the eight 256x128 flow-table macros 3.21 to 3.30 mW, the
-  rule-matrix macro 3.15 mW and the walker macro 3.10 mW. Macro power rests on
-  the macros' Liberty only and is an estimate; glitch power is left out.
+  (4,739 to 7,012 ns) at TT, the check gives 93.1 mW: 57.4 mW internal,
+  19.4 mW switching, 1.4 mW leakage; by group 47.3 mW macros, 22.9 mW
+  combinational, 13.7 mW sequential, 9.2 mW clock. Its instance table
+  (``power/instances.tsv``) gives each of the eight 256x128 flow-table macros
+  3.21 to 3.30 mW, the rule-matrix macro 3.15 mW and the walker macro
+  3.10 mW, 32.3 mW for the ten, which is less than the macro group; the
+  difference has not been traced. Macro power rests on the macros' Liberty
+  only and is an estimate; glitch power is left out.
+- **IR drop (review finding DR-3).** Static, at that power, with the bump
+  points of ``power.sources`` as ideal supplies: VDD 2.82% (19.7 mV, worst
+  at ``hold17542``, (2.4, 193.1) um) and VSS 3.23% (22.6 mV, worst at a clock
+  leaf of ``lookup[0].u_lookup_in``, (12.2, 204.1) um), against 2.4%. Both
+  worst points lie at the west edge in the lookup-input logic, about 25 um
+  from the nearest bump row of their rail. The bump map feeds each VDD bump
+  at six M9 points and each VSS bump at three (84 and 42 in all).
+- **Clocks.** Port registers lie within 31.2 ps of the mean clock arrival at
+  SS (limit 45.5 ps; worst ``u_desc_west.group[2].data[2]_reg``), 22.1 ps at
+  TT and 16.8 ps at FF, on 2,523 port registers of ``clk``.
+- **Routing.** The check passes on every item; nets with a non-default rule
+  were held to the LEF spacing.
+- **Constrained.** ``rst_n``, ``ring_rst_n`` and ``trst_n`` are timed by
+  ``set_max_delay`` alone, with no port budget.
 - **Slack.** Setup misses by 28.6 ps at SS on 63 endpoints in func and capture
   (46 in bist). The worst path runs from ``u_walker.wres_way[0]_reg`` through
-  a six-buffer fanout tree (0.53 ns) and five hold buffers into
+  a NAND and a six-buffer fanout tree (0.53 ns) and five hold buffers into
   ``bank[2].u_bank.walk_way[1].stored[17]_reg``, which sits behind a clock
   gate. Hold misses by 2.6 ps at FF on three scan-input endpoints in every
   mode; the worst is the chain hop from ``bank[3].u_bank.read_lo[8]_reg``,
   on a gated branch that arrives at 0.216 ns, to
   ``bank[2].u_bank.p2_sig[0]_reg``, on the free-running tree at 0.270 ns.
 - **Electrical.** 76 pins exceed the 0.32 ns slew limit at SS (79 at FF), worst
-  0.365 ns at SS. All lie on one net: ``place14370`` (BUFx10) drives 102 loads
-  of the skid-key select in ``lookup[0].u_lookup_in``, which repair on
-  estimated parasitics left whole.
+  0.365 ns at SS. They lie on two nets, each the select of a lookup port's
+  skid buffer, fanned out from one BUFx10 to about a hundred loads:
+  ``place14370`` in ``lookup[0].u_lookup_in`` (101 loads, 59 of the pins)
+  and ``place14273`` behind ``lookup[1].u_lookup_in.skid_valid_reg`` (109
+  loads, 17 of the pins). Repair on estimated parasitics left both whole.
 
 Worst setup path at SS, func (excerpt of ``timing/func/SS/setup.rpt``):
 

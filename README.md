@@ -14,14 +14,13 @@ and no script joins the timing of several levels.
 
 ![Routed design, signal metal M2 to M7](runs/pfc_routed.png)
 
-The design is **not signed off**. The whole flow runs from a clean checkout to a routed, filled GDS, and the whole
-`signoff run` has been made on it (`runs/route_third.rst`). lock, size, structure, design, bench,
-coverage, equiv, grid, lvs, mutants, drc, macros, crossings, placement, parasitics, corners, gatesim, rtl and power
-pass in every item (gatesim, rtl and power failed only on the rows that `signoff/pending` still held for them, which
-are gone); antenna, frozen and rebuilt have nothing to judge. slack and electrical miss and stand in
-`signoff/pending` with their figures. routing, clocks, sdc, constrained, exceptions, ir and record had not
-reported when this was written, since the constraint audits take 30 to 40 minutes a mode at SS and run two at a
-time; they stand in `signoff/pending` as not reported.
+The design is **not signed off**. The whole flow runs from committed files to a routed, filled GDS, and the whole
+`signoff run` has been made on it, with every check reporting (`runs/route_third.rst`). Every check passes in
+every item but three: slack, electrical and ir miss and stand in `signoff/pending` with their figures (antenna,
+frozen, rebuilt, levels and faults have nothing to judge). gatesim, rtl, power, routing, clocks, sdc,
+constrained, exceptions and record failed in that run only on rows that `signoff/pending` still held for them
+while they had not yet reported, so the run's verdict was SIGNOFF FAIL; those rows are gone. Two own checks miss:
+the scan-stitch share and utilization, which stand in `signoff/pending` under keys of their own.
 
 ## Targets and measured results
 
@@ -41,9 +40,9 @@ documents, run records and `signoff/pending`.
 | Outline and utilization | 2:1, long side north to south, 52% | core 172.044 x 343.98 um; 52% placed, 54.69% final after the tree and hold buffers, **outside** the 52 +/- 2 band of `make check-utilization` | `make check-utilization` |
 | SLVT share | at most 25% of cells | 301 of 101,690 cells (0.30%) | `make check-slvt` on `6_final.odb` |
 | Size | about 50,000 placed cells, ten SRAM macros | 75,222 synthesized cells, 101,690 final cells (taps and fill not counted), ten macros | synthesis, `check-slvt` |
-| Power at peak | reported per macro (review finding DR-3) | 78.1 mW in all on the `+test=peak` window, of which 32.3 mW in the ten macros (3.10 to 3.30 mW each) | `signoff run` power |
-| Static IR drop | 2.4% per rail at peak power (3% at 1.25 times peak) | not reported yet (see `signoff/pending`) | `signoff run` ir |
-| Routing | no router marker, M2 to M7 only | the router ended with 0 markers after 8 iterations (971,836 um of wire, 1,110,532 vias); sign-off's routing check had not reported | `runs/route_third.rst` |
+| Power at peak | reported per macro (review finding DR-3) | 93.1 mW at TT on the `+test=peak` window, 47.3 mW of it in the macro group; the instance table gives each 256x128 macro 3.21 to 3.30 mW, the rule-matrix macro 3.15 mW and the walker macro 3.10 mW | `signoff run` power |
+| Static IR drop | 2.4% per rail at peak power (3% at 1.25 times peak) | VDD 2.82% (19.7 mV), VSS 3.23% (22.6 mV), both near the west edge at y 193 to 204 um, **missed** | `signoff run` ir |
+| Routing | no router marker, M2 to M7 only | the router ended with 0 markers after 8 iterations (971,836 um of wire, 1,110,532 vias); sign-off's routing check passes | `runs/route_third.rst` |
 | Mutants | sign-off bar: 85% of 30 over all modules, 70% of 20 in control logic | passes; two survivors listed below | `signoff run` mutants |
 | Coverage | sign-off bar: 90% of lines and branches | passes, and runs in CI (`make ci`) | `signoff run` coverage |
 
@@ -70,14 +69,18 @@ Closed:
   trees, repair at both corners, routing on M2 to M7 and an M8/M9 mesh fed from bumps on a 50 um pitch;
 - synthesis keeps the port buses and the names of register arrays, so gatesim and power run the bench on the
   final netlist and the rtl check pairs every register;
-- the whole `signoff run` on the GDS, and the own checks on it: four-state reset (0 unknown of 21,711 samples on
+- the whole `signoff run` on the GDS, with every check reporting (`runs/signoff.csv` holds its figures), port
+  registers within 31 ps of the mean clock arrival at SS (limit 45 ps), and the own checks on it: four-state reset (0 unknown of 21,711 samples on
   the final netlist), SLVT share, MBIST through the TAP, throughput and the scan shift simulation pass.
 
 Open:
-- setup (-28.6 ps at SS) and hold (-2.6 ps at FF) at the routed stage, and 76 pins over the slew limit behind one
-  buffer (`signoff/pending`). The ECO stage (`make eco`) is written but has not yet routed a patch cleanly, so it
+- setup (-28.6 ps at SS) and hold (-2.6 ps at FF) at the routed stage, and 76 pins over the slew limit on the two
+  skid-buffer selects of the lookup ports (`signoff/pending`). The ECO stage (`make eco`) is written but has not yet routed a patch cleanly, so it
   runs with no modes;
-- routing, clocks, sdc, constrained, exceptions, ir and record of the whole run had not reported;
+- the static drop, 2.82% on VDD and 3.23% on VSS against 2.4%, in the lookup-input logic at the west edge between
+  bump rows;
+- the macro power of the instance table (32.3 mW for the ten) and the check's macro group (47.3 mW) differ, and
+  the difference has not been traced;
 - the scan-stitch share (3.16%) and the final utilization (54.69%) miss their targets;
 - two mutant survivors: an SRAM enable stuck on, which only adds reads while the macro is idle, and a read-back
   guard that the ring handshake never exercises;
