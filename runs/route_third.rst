@@ -4,8 +4,10 @@ Second routed run with the port buses kept, and the whole sign-off
 This run rebuilds ``pfc`` from synthesis to a routed, filled GDS with ``make
 final NUM_THREADS=8`` on an empty build folder, and then makes the whole
 ``signoff run signoff/pfc.toml --record``. The database, GDS and netlist come
-from commit ``d6d2dfc``; later commits change only documents, records and
-``signoff/pending``.
+from commit ``d6d2dfc``. Later commits change documents, records and
+``signoff/pending``, and fold two copies of a status poll in the bench into one
+task, after which bench, coverage and mutants were run again and pass (two
+survivors, as before).
 
 What changed before the run
 ---------------------------

@@ -25,8 +25,9 @@ the scan-stitch share and utilization, which stand in `signoff/pending` under ke
 ## Targets and measured results
 
 The routed figures come from the database that `make final NUM_THREADS=8` built from commit `d6d2dfc` on an empty
-build folder, and from the whole `signoff run --record` on it (`runs/route_third.rst`). Later commits change only
-documents, run records and `signoff/pending`.
+build folder, and from the whole `signoff run --record` on it (`runs/route_third.rst`). Later commits change
+documents, run records and `signoff/pending`, and fold two copies of a status poll in the bench into one task,
+after which bench, coverage and mutants were run again and pass.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
