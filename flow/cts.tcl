@@ -76,6 +76,58 @@ foreach inst [$block getInsts] {
 }
 puts [format "long branches: %d buffers moved to their sinks, farthest sink %.1f um before, %.1f um after" \
   $moved [expr {$worst_before / double($dbu)}] [expr {$worst_after / double($dbu)}]]
+
+# MIXED BRANCHES
+# The tree builder can hang a register on a buffer that also drives buffers of the tree.
+# That register is clocked a whole level early: a routed run read a port register 74.2 ps
+# before the mean of the port registers at the slow corner, against the port skew limit
+# of 45.45 ps. Each such register is moved to the nearest buffer below that drives
+# registers, or to the nearest buffer below if none does.
+proc drives_registers {buffer} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} { return 1 }
+  }
+  return 0
+}
+set regrafted 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set below {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set sink [$iterm getInst]
+    if {[string match BUF* [[$sink getMaster] getName]]} {
+      lappend below $sink
+    } elseif {[[$sink getMaster] isSequential] && ![string match ICG* [[$sink getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $below] || ![llength $registers]} continue
+  set leaves [lmap buffer $below { expr {[drives_registers $buffer] ? $buffer : [continue]} }]
+  if {![llength $leaves]} { set leaves $below }
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    set distance inf
+    foreach leaf $leaves {
+      lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+      set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$d < $distance} {
+        set nearest $leaf
+        set distance $d
+      }
+    }
+    puts [format "mixed branch: %s moved from %s to %s, %.1f um away" [[$iterm getInst] getName] \
+      [$inst getName] [$nearest getName] [expr {$distance / double($dbu)}]]
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    incr regrafted
+  }
+}
+puts "mixed branches: $regrafted registers moved from branch-point buffers to buffers below"
 estimate_parasitics -placement
 
 # CLOCK PATHS
@@ -270,10 +322,14 @@ foreach entry $report {
     [string map {\\ {}} [$macro getName]] $tap $early [llength $registers]]
 }
 
-# SCAN ORDER
-source [file dirname [info script]]/scan_reorder.tcl
-
 # LEGALIZE
 detailed_placement
 optimize_mirroring
+
+# SCAN ORDER
+# The chains are ordered on the legal placement. Ordered before legalization, their hops
+# grew from 26,622 to 26,907 um in it, and a second order on the legal placement took
+# 241 um off again (runs/closure_third.rst). Reordering only removes hop buffers, so the
+# placement stays legal.
+source [file dirname [info script]]/scan_reorder.tcl
 write_db $out/4_1_clock_tree.odb

@@ -4,9 +4,12 @@ set dbu [$block getDbUnitsPerMicron]
 # Hops within each run of one clock are reordered so that neighbours on a chain share the
 # clock gate and the clock leaf that drive them. A hop between a gated branch and the
 # free-running tree sees their skew in shift and costs hold buffers, so a change of gate
-# is charged as 1 um of wire and a change of leaf as 0.25 um, less than one hop.
-set gate_penalty [expr {1 * $dbu}]
-set leaf_penalty [expr {0.25 * $dbu}]
+# is charged as 0.5 um of wire and a change of leaf as 0.125 um, less than one hop. At 1 and
+# 0.25 um the routed stitching was 3.01% of the wire, against 3%, while shift-mode hold repair
+# needed only 32 buffers. With the lower charges, on the legal placement, the same tree had
+# 26,185 um of hops and 7,861 changes of gate, against 26,907 um and 7,075 (runs/closure_third.rst).
+set gate_penalty [expr {0.5 * $dbu}]
+set leaf_penalty [expr {0.125 * $dbu}]
 
 proc plain_name {inst} { string map {\\ {}} [$inst getName] }
 
