@@ -50,7 +50,7 @@ $(STAMPS)/5_3_eco.$(ECO_KEY): $(STAMPS)/5_route.$(ROUTE_KEY)
 	  ECO_MODE=$$mode ECO_IN=$$input ECO_OUT=$(BUILD)/5_3_eco_$$mode.odb ECO_SPEF=$(BUILD)/5_3_eco.spef \
 	    ECO_SDC="constraints/$$mode.sdc constraints/interface.sdc" \
 	    $(OPENROAD) flow/eco_swap.tcl > $(LOGS)/5_3_eco_$$mode.log 2>&1 || { tail -n 30 $(LOGS)/5_3_eco_$$mode.log; exit 1; }; \
-	  grep "^eco $$mode before\|^eco $$mode after\|^eco $$mode: .* nets to route" $(LOGS)/5_3_eco_$$mode.log; \
+	  grep "^eco $$mode before\|^eco $$mode after\|^eco $$mode: .* left under\|^eco $$mode: .* nets to route" $(LOGS)/5_3_eco_$$mode.log; \
 	  grep -q "^eco $$mode: .* 0 nets to route" $(LOGS)/5_3_eco_$$mode.log || { echo "5_3_eco_$$mode: no repair summary in the log"; exit 1; }; \
 	  input=$(BUILD)/5_3_eco_$$mode.odb; \
 	done; \

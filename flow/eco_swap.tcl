@@ -255,6 +255,79 @@ for {set round 1} {$round <= 8} {incr round} {
   if {!$swapped} break
 }
 
+# CAPTURE CLOCK
+# An endpoint still under the hold margin, with nothing on its path left to slow, gets its
+# clock earlier: the cells on the clock path of the capturing register, from its leaf up to
+# its clock gate, go one flavour faster, one at a time. A faster clock cell moves the clock
+# of every register below it, so a swap stays only where the whole block gains: less hold
+# shortfall under the margin at both corners, no worse hold, and setup kept at its margin
+# (or no worse, where it was under it already). The launch side has no slower flavour,
+# since the tree is built of the slowest one.
+proc margin_state {} {
+  set state {}
+  foreach {kind margin} [list min $::hold_margin max $::setup_margin] {
+    set worst inf
+    set shortfall 0.0
+    foreach path_end [find_timing_paths -path_delay $kind -sort_by_slack -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $margin] {
+      set slack [get_property $path_end slack]
+      set worst [expr {min($worst, $slack)}]
+      set shortfall [expr {$shortfall + $margin - $slack}]
+    }
+    lappend state $worst $shortfall
+  }
+  return $state
+}
+
+proc clock_path {inst} {
+  set cells {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend cells $cell
+      break
+    }
+    if {![regexp {^(BUF|INV)} $master]} break
+    lappend cells $cell
+    set net [[$cell findITerm A] getNet]
+  }
+  return $cells
+}
+
+set clock_faster 0
+set state [margin_state]
+set captures {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $hold_margin -sort_by_slack] {
+  set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+  if {[llength $cell]} { lappend captures [db_inst $cell] }
+}
+foreach capture [lsort -unique $captures] {
+  if {$capture eq "NULL"} continue
+  foreach cell [clock_path $capture] {
+    set original [swap_flavour $cell 1]
+    if {$original eq ""} continue
+    set new_state [margin_state]
+    lassign $state hold_worst hold_short setup_worst setup_short
+    lassign $new_state new_hold_worst new_hold_short new_setup_worst new_setup_short
+    if {$new_hold_short < $hold_short && $new_hold_worst >= $hold_worst
+        && $new_setup_worst >= min($setup_worst, $setup_margin)} {
+      puts [format "eco %s capture clock: %s made faster for %s, hold shortfall %.1f to %.1f ps" \
+        $mode [$cell getName] [$capture getName] $hold_short $new_hold_short]
+      set state $new_state
+      incr clock_faster
+      if {$new_hold_short == 0} break
+    } else {
+      $cell swapMaster $original
+    }
+  }
+}
+puts "eco $mode capture clock: $clock_faster clock cells made faster"
+
 # SLEW REPAIR
 # Run last, so that it also catches a hold swap that weakened a driver.
 set stronger 0
@@ -278,6 +351,11 @@ foreach inst [$block getInsts] {
   if {[lindex $found 1] eq "SL"} { incr slvt }
 }
 slack_line "eco $mode after"
-puts [format "eco %s: %d cells made faster for setup, %d changed for hold (%d capture registers made faster), %d drivers made faster for slew, %d nets to route, SLVT %d of %d cells (%.2f%%)" \
-  $mode $faster $slower $capture_faster $stronger 0 $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+# HOLD LEFT
+set left [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+  -slack_max $hold_margin]]
+puts "eco $mode: $left endpoints left under the hold margin of $hold_margin ps"
+puts [format "eco %s: %d cells made faster for setup, %d changed for hold (%d capture registers made faster), %d capture clock cells made faster, %d drivers made faster for slew, %d nets to route, SLVT %d of %d cells (%.2f%%)" \
+  $mode $faster $slower $capture_faster $clock_faster $stronger 0 $slvt $cells [expr {100.0 * $slvt / $cells}]]
 write_db $::env(ECO_OUT)
