@@ -200,22 +200,24 @@ arrival at the port registers from its clock check.
      - SS, 0.63 V, 100 C
      - FF, 0.77 V, 0 C
    * - ``clk``, shortest to longest path
-     - 333 to 487 ps
-     - 186 to 267 ps
+     - 358 to 483 ps
+     - 201 to 264 ps
    * - ``clk``, mean at the port registers
-     - 454 ps
+     - 452 ps
      - not reported
    * - ``ring_clk``
-     - 107 to 123 ps
-     - 59 to 69 ps
+     - 107 to 121 ps
+     - 59 to 68 ps
    * - ``tck``
-     - 77 to 88 ps
-     - 44 to 50 ps
+     - 78 to 89 ps
+     - 45 to 52 ps
 
 Sign-off holds the port registers within 5% of the period (45.45 ps) of their
-mean arrival. In the last run one register, ``lookup[0].u_lookup_in.head_key[29]``,
-arrived 74 ps early at SS, and that miss is open. The chip's skew between the parser, the block
-and the traffic manager comes out of the port budgets above.
+mean arrival, and the last run passes that item. The shortest and longest paths
+are the rising-edge clock-tree arcs of the models; the mean at the port
+registers is the arrival at the reference register that sign-off picks nearest
+to that mean. The chip's skew between the parser, the block and the traffic
+manager comes out of the port budgets above.
 
 Resets
 ======

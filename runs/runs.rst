@@ -126,3 +126,12 @@ macros.
      - 0 router markers; drc passes
      - 32,012 um2 of cells (53.13% with macros)
      - closure_second.rst
+   * - Clean checkout: registers off branch-point buffers, chains ordered on the legal placement, capture-clock ECO; ``make signoff``
+     - Routed, filled GDS; ``signoff run``
+     - +3.0 ps (signoff, SS)
+     - 0 ps
+     - +2.1 ps FF; hold cells 4,612 at the tree, 41 in shift, 1,491 at global route
+     - no overflow in global routing
+     - 0 router markers; drc passes
+     - 32,047 um2 of cells (53.19% with macros)
+     - closure_third.rst

@@ -14,42 +14,45 @@ and no script joins the timing of several levels.
 
 ![Routed block: placed cells by unit and the ten SRAM macros by function](runs/pfc_routed.png)
 
-The design is **not signed off**. The whole flow ran from an empty build folder in a fresh clone to a routed,
-filled GDS with its views, and `make signoff NUM_THREADS=12` ran on that build at commit `aba8fa7`
-(`runs/closure_second.rst`). The figures below come from that run. It ended SIGNOFF OPEN with 25 checks passing,
-setup, drc, lvs, ir and routing among them. Three checks stayed open: slack (hold -2.0 ps at FF on 4
-endpoints), clocks (the port skew of one register) and electrical (13 loads of one net up to 329.1 ps of slew
-against 320 ps). The ECO stage repairs that slew since `587e4fb`: on that build, with the ECO run again on the same
-routed database, `signoff run --only electrical,slack` passes electrical and reads the same slack. Slack and clocks
-stand in `signoff/pending`. Of the own checks only the scan-stitch share misses (3.01% against 3%).
+The design is **signed off**: `make signoff` ends `SIGNOFF PASS pfc: 28 passed` on its final build. Release 1.0 is
+not yet declared, because the `signoff run --release` run that it needs has not been made.
+
+The whole flow ran from an empty build folder in a fresh clone with 12 threads: placement at `d45fd05`, routing at
+`2d7a396`, and the ECO stage, fill, GDS and views at `a1cb4fa` (`runs/closure_third.rst`). `make signoff
+NUM_THREADS=12` on that build at `dcb93ba`, the commit that holds its views, passed every check that judges the
+design. It failed only because `signoff/pending` still held two rows, which the slack and clocks checks asked to
+have removed. With the rows removed (`242f81b`), `make signoff NUM_THREADS=12` ran from a fresh clone of that commit
+on a copy of the same build folder, in which make rebuilt nothing. It ended `SIGNOFF PASS` in 1 h 30 min, with every
+own check passing beside it. The figures below come from these two runs, which read the same figures.
+`signoff/pending` is empty.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps, 30 ps setup uncertainty, 5% OCV, all modes at SS and FF | routed and extracted: setup +5.3 ps at SS in func, capture and bist (after the ECO stage; the flow's own extraction read -27.6 ps before it); hold -2.0 ps at FF in every mode, 4 endpoints, -5.0 ps in all, **missed** | `runs/closure_second.rst`, `signoff run` slack |
-| Clock tree | clock-pin slew at most 60 ps at TT; port registers within 5% of the period of the mean | slew 39.2 ps (60.19 ps before); one port register 74.2 ps early at SS against 45.45 ps, **missed** | `signoff run` clocks |
-| Slew, capacitance, fanout | Liberty limits, 0.32 ns slew | 13 loads of one net up to 329.1 ps at SS in the deciding run; passes with the ECO slew round of `587e4fb` (`--only electrical,slack` on the same routed database); scan_out ports buffered | `signoff run` electrical |
+| Core clock | 909 ps, 30 ps setup uncertainty, 5% OCV, all modes at SS and FF | routed and extracted: setup +3.0 ps at SS in func, capture and bist (+155.8 ps in shift); hold +2.1 ps at FF in every mode. Both after the ECO stage: the flow's own extraction read setup -11.6 ps (35 endpoints) and hold -6.8 ps (7 endpoints, shift) before it | `runs/closure_third.rst`, `signoff run` slack |
+| Clock tree | clock-pin slew at most 60 ps at TT; port registers within 5% of the period of the mean | both pass (39.2 ps of slew in the run before; the register that was 74.2 ps early now hangs on a leaf) | `signoff run` clocks |
+| Slew, capacitance, fanout | Liberty limits, 0.32 ns slew | no pin over a limit; scan_out ports buffered | `signoff run` electrical |
 | Throughput, sustained workload | at least 1,800 lookups per 1,000 cycles | 1,978 on the RTL, 1,981 on the final netlist | `+test=sustained`; `make check-throughput` |
 | Lookup latency without contention | within 12 cycles, stale hits included | hit and miss 8, stale hit 11 | `+test=latency` |
 | Descriptor bus | exactly two cycles | two cycles | every bench run, and gatesim on the final netlist |
 | Memory BIST | passes in under 50,000 cycles on the routed netlist | 23,758 cycles through the TAP on the final netlist | `make check-mbist` |
 | Scan | 16 chains within ten flops, ordered by placement | 1,108 or 1,109 flops per chain, 3 lockup latches; shift simulation passes all 16 chains (17,729 flops) on the final netlist | `make check-scan`, `make check-scan-shift` |
-| Scan-stitch wire | at most 3% of routed wirelength | 3.01% (28,297 of 938,508 um), **missed** (3.13% before) | `make check-scan` |
-| Outline and utilization | 2:1 die, long side north to south, 52%; die at most 61,500 um2 | die 175.068 x 350.19 um (61,307 um2, 2.0003:1), core 174.204 x 345.87 um; 53.13% final, inside 52 +/- 2 | `make check-utilization` |
-| Hold cells | (16,007 two runs before) | 4,305 after the tree, 32 in shift, 1,462 at global route | `runs/closure_second.rst` |
-| SLVT share | at most 25% of cells | 468 of 91,713 cells (0.51%) | `make check-slvt` |
-| Size | about 50,000 placed cells, ten SRAM macros | 75,274 synthesized cells, 91,713 final cells (taps and fill not counted), ten macros | synthesis, `check-slvt` |
-| Power at peak | reported per macro (review finding DR-3) | 90.8 mW at TT on the `+test=peak` window, of which the macro group 47.3 mW (Liberty power of the ten macros plus 15.0 mW of `power.macro_mw`) | `signoff run` power |
-| Static IR drop | 2.4% per rail at peak power (3% at 1.25 times peak) | VDD 1.11% (7.8 mV), VSS 1.34% (9.4 mV) | `signoff run` ir |
-| Routing | no router marker, M2 to M7 only | 0 markers after detailed route (938,507 um of wire, 1,033,639 vias); drc and lvs pass | `runs/closure_second.rst` |
+| Scan-stitch wire | at most 3% of routed wirelength | 2.95% (27,645 of 937,966 um); 3.01% in the run before | `make check-scan` |
+| Outline and utilization | 2:1 die, long side north to south, 52%; die at most 61,500 um2 | die 175.068 x 350.19 um (61,307 um2, 2.0003:1), core 174.204 x 345.87 um; 53.19% final, inside 52 +/- 2 | `make check-utilization` |
+| Hold cells | (16,007 three runs before) | 4,612 after the tree, 41 in shift, 1,491 at global route | `runs/closure_third.rst` |
+| SLVT share | at most 25% of cells | 545 of 92,052 cells (0.59%) | `make check-slvt` |
+| Size | about 50,000 placed cells, ten SRAM macros | 75,274 synthesized cells, 92,052 final cells (taps and fill not counted), ten macros | synthesis, `check-slvt` |
+| Power at peak | reported per macro (review finding DR-3) | 90.76 mW at TT on the `+test=peak` window, the macro group with the Liberty power of the ten macros plus 15.0 mW of `power.macro_mw` | `signoff run` power |
+| Static IR drop | 2.4% per rail at peak power (3% at 1.25 times peak) | VDD 1.11% (7.8 mV), VSS 1.29% (9.0 mV) | `signoff run` ir |
+| Routing | no router marker, M2 to M7 only | 0 markers after detailed route (936,990 um of wire, 1,033,447 vias); drc and lvs pass | `runs/closure_third.rst` |
 | Mutants | sign-off bar: 85% of 30 over all modules, 70% of 20 in control logic | passes | `signoff run` mutants |
 | Coverage | sign-off bar: 90% of lines and branches | passes, and runs in CI (`make ci`) | `signoff run` coverage |
 | Hand-off views | LEF, Liberty per corner, read back by the chip top | committed in `views/`, equal to the rebuilt ones; two instances placed and timed, 0 failures | `signoff run` rebuilt, `make check-integration` |
 
 Figures from the SRAMs rest on their abstracts and typical-only timing and power models (derated by 10%) and are
-estimates. The macro group of the power check is the Liberty power of the ten macros (32.3 mW)
-plus the `power.macro_mw` that the limits add to each instance (8 x 0.9 + 2 x 3.9 = 15.0 mW), which brings each
+estimates. The macro group of the power check is the Liberty power of the ten macros (32.3 mW in the run of
+`aba8fa7`) plus the `power.macro_mw` that the limits add to each instance (8 x 0.9 + 2 x 3.9 = 15.0 mW), which brings each
 macro to the specification's 4 and 7 mW. The SDC sets no transition limit on the clock trees, so there is no own
 clock-slew check; sign-off's electrical check judges every pin against the Liberty limit.
 
@@ -76,26 +79,26 @@ Closed:
 - constraints for the four modes, and the flow from synthesis to a routed, filled GDS with scan stitching, clock
   trees, repair at both corners, routing on M2 to M7 and an M8/M9 mesh aligned with the 50 um bump array;
 - hold repair at its causes (port delay cells, HB delay cells, a margin from measured estimate error, chains ordered
-  again after the tree), 5,799 hold cells in place of 16,007 (`runs/closure_first.rst`, `runs/closure_second.rst`);
-- setup at SS in every mode, through the ECO stage, which swaps cells between threshold flavours on the routed
-  database and routes nothing;
-- clock-pin slew: 39.2 ps at TT, since the tree's branch buffers stand among their sinks;
-- the deciding `make signoff` from an empty build in a fresh clone (`runs/closure_second.rst`);
+  on the legal placement after the tree), 6,144 hold cells in place of 16,007 (`runs/closure_first.rst` to
+  `runs/closure_third.rst`);
+- setup and hold in every mode at both corners, through the ECO stage, which swaps cells, and for the last hold
+  endpoints the clock cells of the capturing register, between threshold flavours on the routed database, and
+  routes nothing;
+- the clock tree: clock-pin slew, since the tree's branch buffers stand among their sinks, and port skew, since no
+  register hangs on a branch-point buffer;
+- the scan-stitch share (2.95%), since the chains are ordered on the legal placement;
 - the hand-off views (`make views`), the committed abstract and models (`views/`), and the read-back as the chip top
   would (`make check-integration`);
 - the own checks on the final build: four-state reset (0 unknown of 21,711 samples), SLVT share, utilization, MBIST
-  through the TAP, throughput and the scan shift simulation pass.
+  through the TAP, throughput, the scan shift simulation and the chain check pass.
 
 Open:
-- hold -2.0 ps at FF on 4 endpoints between two gated branches, which global route read at 6 ps or more; the
-  flavour-swap ECO has no slower cell on them, and a delay cell needs an ECO that routes new nets;
-- the port skew of one register (`lookup[0].u_lookup_in.head_key[29]_reg`, 74.2 ps early at SS against 45.45 ps);
-- the ECO slew round of `587e4fb`, which passes electrical in `signoff run --only electrical,slack`, has not been
-  through a whole `make signoff`;
-- the scan-stitch share, 3.01% against 3%;
-- release 1.0 needs SIGNOFF PASS from a clean `make signoff` and a `--release` run;
+- release 1.0 needs a `signoff run signoff/pfc.toml --release` on a clean `make signoff` build; it has not been run;
+- CI takes about 31 minutes against the aim of 20: timing- and routability-driven global placement takes about 20 of
+  them, and the sign-off function checks already run beside it;
 - two mutant survivors listed in earlier runs: an SRAM enable stuck on, which only adds reads while the macro is
-  idle, and a read-back guard that the ring handshake never exercises (this run's draw of mutants passes).
+  idle, and a read-back guard that the ring handshake never exercises (this run's draw of mutants passes; survivor
+  16, `sram_ce` of bank 3 low stuck at 1, is the first kind).
 
 ## Running it
 
