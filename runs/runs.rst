@@ -135,3 +135,12 @@ macros.
      - 0 router markers; drc passes
      - 32,047 um2 of cells (53.19% with macros)
      - closure_third.rst
+   * - Release 1.0: ``signoff run --release`` at ``cede7af`` on the build of the run above
+     - ``SIGNOFF PASS``, release bars
+     - +3.0 ps (signoff, SS)
+     - 0 ps
+     - +2.1 ps FF
+     - no overflow in global routing
+     - 0 router markers; drc passes
+     - 32,047 um2 of cells (53.19% with macros)
+     - release_1_0.rst

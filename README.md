@@ -14,17 +14,17 @@ and no script joins the timing of several levels.
 
 ![Routed block: placed cells by unit and the ten SRAM macros by function](runs/pfc_routed.png)
 
-The design is **signed off**: `make signoff` ends `SIGNOFF PASS pfc: 28 passed` on its final build. Release 1.0 is
-not yet declared, because the `signoff run --release` run that it needs has not been made.
+**Release 1.0** is the design at commit `cede7af`. `signoff run signoff/pfc.toml --release` on its build ends
+`SIGNOFF PASS pfc: 30 passed; not applicable: frozen, antenna, levels, faults`, with the lock and record checks
+included (`runs/release_1_0.rst`). `signoff/pending` is empty. What stays open (below) is the CI time aim and a
+mutant survivor that changes only power.
 
 The whole flow ran from an empty build folder in a fresh clone with 12 threads: placement at `d45fd05`, routing at
-`2d7a396`, and the ECO stage, fill, GDS and views at `a1cb4fa` (`runs/closure_third.rst`). `make signoff
-NUM_THREADS=12` on that build at `dcb93ba`, the commit that holds its views, passed every check that judges the
-design. It failed only because `signoff/pending` still held two rows, which the slack and clocks checks asked to
-have removed. With the rows removed (`242f81b`), `make signoff NUM_THREADS=12` ran from a fresh clone of that commit
-on a copy of the same build folder, in which make rebuilt nothing. It ended `SIGNOFF PASS` in 1 h 30 min, with every
-own check passing beside it. The figures below come from these two runs, which read the same figures.
-`signoff/pending` is empty.
+`2d7a396`, and the ECO stage, fill, GDS and views at `a1cb4fa` (`runs/closure_third.rst`). Later commits change only
+the committed views, `signoff/pending`, documents and records, so make rebuilds nothing on that build. `make signoff
+NUM_THREADS=12` at `242f81b` on a copy of it ended `SIGNOFF PASS` in 1 h 30 min, with every own check passing
+beside it. The release run at `cede7af` read the same inputs, by content hash, and took 1 h 30 min as well. The
+figures below come from these runs, which read the same figures.
 
 ## Targets and measured results
 
@@ -90,10 +90,10 @@ Closed:
 - the hand-off views (`make views`), the committed abstract and models (`views/`), and the read-back as the chip top
   would (`make check-integration`);
 - the own checks on the final build: four-state reset (0 unknown of 21,711 samples), SLVT share, utilization, MBIST
-  through the TAP, throughput, the scan shift simulation and the chain check pass.
+  through the TAP, throughput, the scan shift simulation and the chain check pass;
+- release 1.0: the `--release` run at `cede7af` passes every release bar (`runs/release_1_0.rst`).
 
 Open:
-- release 1.0 needs a `signoff run signoff/pfc.toml --release` on a clean `make signoff` build; it has not been run;
 - CI takes about 31 minutes against the aim of 20: timing- and routability-driven global placement takes about 20 of
   them, and the sign-off function checks already run beside it;
 - two mutant survivors listed in earlier runs: an SRAM enable stuck on, which only adds reads while the macro is
