@@ -738,6 +738,11 @@ add 0.9 and 3.9 mW per macro to reach those figures. The testbench run
 The cell power is measured from that run at sign-off. It is not estimated
 here.
 
+A macro's enable is asserted only in a cycle that reads or writes it. A block
+with no lookup or fill outstanding, the walker finished, no ring access in
+progress and BIST off enables no macro, and every testbench run ends by
+checking this for 256 cycles.
+
 Static drop scales with current, so 3% per rail at 1.25 times peak power is
 3 / 1.25 = 2.4% at peak, and that is the limit that we check. The block is
 flat and fed directly from the bumps above it, so the whole 2.4% is its own.

@@ -47,6 +47,8 @@ module pfc_tb;
   localparam int INIT_DONE_EDGE = 260;           // after a release of rst_n between clk edges
   localparam int SWEEP_CREDIT_CYCLES = 256 * 16; // one walker read in sixteen cycles for each bucket
   localparam int SWEEP_MARGIN_CYCLES = 200;      // advance crossing, last write-back and the STATUS poll
+  localparam int QUIET_SETTLE_CYCLES = 16;       // SRAM input registers and the last ring access in clk
+  localparam int QUIET_CYCLES = 256;
 
   localparam real CORE_RESET_NS = 20.0;
   localparam real RING_RESET_NS = 20.0;
@@ -2699,6 +2701,27 @@ module pfc_tb;
     check_sample(64);
   endtask
 
+  // QUIET WINDOW
+  // Once the lookups have drained, the fills are written and STATUS shows the sweep over, no macro may be
+  // enabled. The foreign ring frames keep running because they never reach the core.
+  task automatic check_quiet_memories();
+    stream_on = 0;
+    fill_stream_on = 0;
+    keeper_on = 0;
+    while (keeper_running)
+      @(posedge clk);
+    settle_traffic();
+    settle_epoch();
+    wait_cycles(QUIET_SETTLE_CYCLES);
+    idle_enables = 0;
+    idle_first = "";
+    idle_check = 1;
+    wait_cycles(QUIET_CYCLES);
+    idle_check = 0;
+    if (idle_enables != 0)
+      fail($sformatf("%0d macro enables in %0d quiet cycles, first: %s", idle_enables, QUIET_CYCLES, idle_first));
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2737,6 +2760,7 @@ module pfc_tb;
     endcase
 
     drain_lookups();
+    check_quiet_memories();
     $display("test %s: %0d hits, %0d stale, %0d misses, %0d fills, %0d ring retries, %0d cycles",
              test_name, count_hit, count_stale, count_miss, count_fill, ring_retries, cycle);
     if (errors == 0)

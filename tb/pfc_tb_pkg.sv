@@ -100,4 +100,18 @@ package pfc_tb_pkg;
     end
   endfunction
 
+  // IDLE ENABLE CHECK
+  // While idle_check is set the SRAM models count every clock edge at which their enable is not low.
+  bit    idle_check = 0;
+  int    idle_enables = 0;
+  string idle_first = "";
+
+  function automatic void check_idle_enable(logic enable, string path, realtime now);
+    if (!idle_check || enable === 1'b0)
+      return;
+    idle_enables++;
+    if (idle_first == "")
+      idle_first = $sformatf("%s enable %b at %0.3f ns", path, enable, now);
+  endfunction
+
 endpackage

@@ -23,6 +23,7 @@ module fakeram_256x128
 
    // FAULT SELECTION
    import pfc_tb_pkg::check_mbist_write;  // Icarus takes no package-scoped void call
+   import pfc_tb_pkg::check_idle_enable;
 
    string own_path;
    wire [255:0] write_data = wd_in;  // zero-extended for the write-background check
@@ -72,6 +73,7 @@ module fakeram_256x128
 
    always @(posedge clk)
    begin
+      check_idle_enable(ce_in, own_path, $realtime);
       if (seen_generation != pfc_tb_pkg::fault_generation)
       begin
          for (int slot = 0; slot < pfc_tb_pkg::MAX_FAULTS; slot++)
