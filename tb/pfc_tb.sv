@@ -114,7 +114,7 @@ module pfc_tb;
 
   function automatic void fail(string message);
     errors++;
-    $display("ERROR %0t ns cycle %0d: %s", $realtime, cycle, message);
+    $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
     if (errors >= 20) begin
       $display("too many errors, stopping");
       $display("BENCH FAIL");

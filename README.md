@@ -16,8 +16,7 @@ and no script joins the timing of several levels.
 
 **Release 1.0** is the design at commit `cede7af`. `signoff run signoff/pfc.toml --release` on its build ends
 `SIGNOFF PASS pfc: 30 passed; not applicable: frozen, antenna, levels, faults`, with the lock and record checks
-included (`runs/release_1_0.rst`). `signoff/pending` is empty. What stays open (below) is the CI time aim and a
-mutant survivor that changes only power.
+included (`runs/release_1_0.rst`). `signoff/pending` is empty. What stays open (below) is the CI time aim.
 
 The whole flow ran from an empty build folder in a fresh clone with 12 threads: placement at `d45fd05`, routing at
 `2d7a396`, and the ECO stage, fill, GDS and views at `a1cb4fa` (`runs/closure_third.rst`). Later commits change only
@@ -46,7 +45,7 @@ figures below come from these runs, which read the same figures.
 | Power at peak | reported per macro (review finding DR-3) | 90.76 mW at TT on the `+test=peak` window, the macro group with the Liberty power of the ten macros plus 15.0 mW of `power.macro_mw` | `signoff run` power |
 | Static IR drop | 2.4% per rail at peak power (3% at 1.25 times peak) | VDD 1.11% (7.8 mV), VSS 1.29% (9.0 mV) | `signoff run` ir |
 | Routing | no router marker, M2 to M7 only | 0 markers after detailed route (936,990 um of wire, 1,033,447 vias); drc and lvs pass | `runs/closure_third.rst` |
-| Mutants | sign-off bar: 85% of 30 over all modules, 70% of 20 in control logic | passes | `signoff run` mutants |
+| Mutants | sign-off bar: 85% of 30 over all modules, 70% of 20 in control logic | passes: 29 of 30 and 20 of 20 at the release, 30 of 30 and 20 of 20 with the quiet-window check after it | `signoff run` mutants |
 | Coverage | sign-off bar: 90% of lines and branches | passes, and runs in CI (`make ci`) | `signoff run` coverage |
 | Hand-off views | LEF, Liberty per corner, read back by the chip top | committed in `views/`, equal to the rebuilt ones; two instances placed and timed, 0 failures | `signoff run` rebuilt, `make check-integration` |
 
@@ -91,14 +90,16 @@ Closed:
   would (`make check-integration`);
 - the own checks on the final build: four-state reset (0 unknown of 21,711 samples), SLVT share, utilization, MBIST
   through the TAP, throughput, the scan shift simulation and the chain check pass;
-- release 1.0: the `--release` run at `cede7af` passes every release bar (`runs/release_1_0.rst`).
+- release 1.0: the `--release` run at `cede7af` passes every release bar (`runs/release_1_0.rst`);
+- after the release, the mutant that holds one macro enable at 1 (`sram_ce` of bank 3 low), which changes only
+  power, is caught: every bench run ends with 256 quiet cycles in which no macro may be enabled (specification,
+  Power). `signoff run --only lock,design,bench,coverage,mutants,gatesim` on the release build then passes, with
+  30 of 30 mutants caught and none surviving. The other earlier survivor, the read-back guard
+  (`!commit_request` in `take_readback`), is now set aside by the sign-off command's own rule.
 
 Open:
 - CI takes about 31 minutes against the aim of 20: timing- and routability-driven global placement takes about 20 of
-  them, and the sign-off function checks already run beside it;
-- two mutant survivors listed in earlier runs: an SRAM enable stuck on, which only adds reads while the macro is
-  idle, and a read-back guard that the ring handshake never exercises (this run's draw of mutants passes; survivor
-  16, `sram_ce` of bank 3 low stuck at 1, is the first kind).
+  them, and the sign-off function checks already run beside it.
 
 ## Running it
 
