@@ -132,7 +132,7 @@ ci:
 	if step place $(MAKE) --no-print-directory $(STAMPS)/3_1_global_place.$(GLOBAL_KEY) && \
 	   grep -q "^pass" $(CI_LOGS)/place.result; then \
 	  step flow $(MAKE) --no-print-directory ci-flow NUM_THREADS=$$half & \
-	  step early signoff run signoff/pfc.toml -j $$half --early $(BUILD)/3_1_global_place.odb --out build/signoff/ci_early & \
+	  step early signoff run signoff/pfc.toml -j $$(( $(CI_CORES) - $$half )) --early $(BUILD)/3_1_global_place.odb --out build/signoff/ci_early & \
 	else \
 	  for name in flow early; do echo "not run: the flow stopped before global placement" > $(CI_LOGS)/$$name.log; echo "FAIL 0" > $(CI_LOGS)/$$name.result; done; \
 	fi; \

@@ -98,8 +98,13 @@ Closed:
   (`!commit_request` in `take_readback`), is now set aside by the sign-off command's own rule.
 
 Open:
-- CI takes about 31 minutes against the aim of 20: timing- and routability-driven global placement takes about 20 of
-  them, and the sign-off function checks already run beside it.
+- CI takes about 26 minutes against the aim of 20. `.ci/run` in a fresh clone with an empty build folder at
+  `4220d7d` took 27 min 53 s. Synthesis took 1.5 min, floorplan and power grid 2.3 min, and timing- and
+  routability-driven global placement 19.7 min. After that, `signoff run --early` took 4.1 min on 4 jobs, with the
+  flow checks (1.2 min) beside it. The function checks (4.8 min) run beside placement. The early check now gets
+  the cores that placement and the function checks leave free (11 of 15), and `make ci` on the same placement
+  then took 2.2 min for it. Global placement is the flow's own stage, and a faster setting would change the
+  placement that release 1.0 was signed off on, so it needs a new closure run.
 
 ## Running it
 
