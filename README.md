@@ -95,7 +95,8 @@ Closed:
   power, is caught: every bench run ends with 256 quiet cycles in which no macro may be enabled (specification,
   Power). `signoff run --only lock,design,bench,coverage,mutants,gatesim` on the release build then passes, with
   30 of 30 mutants caught and none surviving. The other earlier survivor, the read-back guard
-  (`!commit_request` in `take_readback`), is now set aside by the sign-off command's own rule.
+  (`!commit_request` in `take_readback`), is now set aside by the sign-off command's own rule. The quiet window
+  comes only at the end of a run, so an enable that leaks only in short idle gaps during traffic would not be seen.
 
 Open:
 - CI takes about 26 minutes against the aim of 20. `.ci/run` in a fresh clone with an empty build folder at
