@@ -19,8 +19,9 @@ and no script joins the timing of several levels.
 included (`runs/release_1_0.rst`). `signoff/pending` is empty. What stays open (below) is the CI time aim.
 
 The whole flow ran from an empty build folder in a fresh clone with 12 threads: placement at `d45fd05`, routing at
-`2d7a396`, and the ECO stage, fill, GDS and views at `a1cb4fa` (`runs/closure_third.rst`). Later commits change only
-the committed views, `signoff/pending`, documents and records, so make rebuilds nothing on that build. `make signoff
+`2d7a396`, and the ECO stage, fill, GDS and views at `a1cb4fa` (`runs/closure_third.rst`). The commits up to `cede7af`
+change only the committed views, `signoff/pending`, documents and records, so make rebuilds nothing on that build.
+The commits after the release change the testbench, the CI target and documents, which no flow stage reads. `make signoff
 NUM_THREADS=12` at `242f81b` on a copy of it ended `SIGNOFF PASS` in 1 h 30 min, with every own check passing
 beside it. The release run at `cede7af` read the same inputs, by content hash, and took 1 h 30 min as well. The
 figures below come from these runs, which read the same figures.
@@ -30,7 +31,7 @@ figures below come from these runs, which read the same figures.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 909 ps, 30 ps setup uncertainty, 5% OCV, all modes at SS and FF | routed and extracted: setup +3.0 ps at SS in func, capture and bist (+155.8 ps in shift); hold +2.1 ps at FF in every mode. Both after the ECO stage: the flow's own extraction read setup -11.6 ps (35 endpoints) and hold -6.8 ps (7 endpoints, shift) before it | `runs/closure_third.rst`, `signoff run` slack |
-| Clock tree | clock-pin slew at most 60 ps at TT; port registers within 5% of the period of the mean | both pass (39.2 ps of slew in the run before; the register that was 74.2 ps early now hangs on a leaf) | `signoff run` clocks |
+| Clock tree | clock-pin slew at most 60 ps at TT; port registers within 5% of the period of the mean | both pass: 36.8 ps of slew at TT; the worst port register, `head_key[42]`, 36.8 ps from the mean at SS against 45.45 ps (the register that was 74.2 ps early in the run before now hangs on a leaf) | `signoff run` clocks |
 | Slew, capacitance, fanout | Liberty limits, 0.32 ns slew | no pin over a limit; scan_out ports buffered | `signoff run` electrical |
 | Throughput, sustained workload | at least 1,800 lookups per 1,000 cycles | 1,978 on the RTL, 1,981 on the final netlist | `+test=sustained`; `make check-throughput` |
 | Lookup latency without contention | within 12 cycles, stale hits included | hit and miss 8, stale hit 11 | `+test=latency` |
