@@ -19,12 +19,12 @@ and no script joins the timing of several levels.
 included (`runs/release_1_0.rst`). `signoff/pending` is empty. What stays open (below) is the CI time aim.
 
 The whole flow ran from an empty build folder in a fresh clone with 12 threads: placement at `d45fd05`, routing at
-`2d7a396`, and the ECO stage, fill, GDS and views at `a1cb4fa` (`runs/closure_third.rst`). The commits up to `cede7af`
-change only the committed views, `signoff/pending`, documents and records, so make rebuilds nothing on that build.
-The commits after the release change the testbench, the CI target and documents, which no flow stage reads. `make signoff
-NUM_THREADS=12` at `242f81b` on a copy of it ended `SIGNOFF PASS` in 1 h 30 min, with every own check passing
-beside it. The release run at `cede7af` read the same inputs, by content hash, and took 1 h 30 min as well. The
-figures below come from these runs, which read the same figures.
+`2d7a396`, and the ECO stage, fill, GDS and views at `a1cb4fa` (`runs/closure_third.rst`). `make signoff
+NUM_THREADS=12` at `242f81b` on a copy of that build ended `SIGNOFF PASS` in 1 h 30 min, with every own check
+passing beside it. The release run at `cede7af` read the same inputs, by content hash, and took 1 h 30 min as well.
+The commits up to `cede7af` change only the committed views, `signoff/pending`, documents and records, so make
+rebuilds nothing on that build. The commits after the release change the testbench, the CI target and documents,
+which no flow stage reads. The figures below come from these runs, which read the same figures.
 
 ## Targets and measured results
 
