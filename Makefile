@@ -1,4 +1,6 @@
-NUM_THREADS ?= 4
+# Placement, the tree and routing give the same database only at the same thread count, so
+# the count is pinned to the one that the released database was built with.
+NUM_THREADS ?= 12
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 PLACE_DENSITY ?= 0.60
@@ -152,16 +154,20 @@ ci:
 # check, and the project's own checks on the final database and netlist. The own checks are
 # single-threaded simulations and scripts, so they run beside the sign-off run on three of
 # its cores. The run records its figures in runs/signoff.csv, which the record check holds
-# later runs to. The target fails when an own check fails; the sign-off verdict is the
-# run's own last line.
+# later runs to. The target fails when an own check fails, and when the run's verdict is
+# anything but SIGNOFF PASS: OPEN and PARTIAL exit 0 but are not signed off.
 signoff: final views
 	@mkdir -p $(LOGS)
 	@$(SIGNOFF) --record --out build/signoff/pfc > $(LOGS)/signoff_run.log 2>&1 & run=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 3 checks NETLIST=build/flow/6_final.v CHECK_DB=build/flow/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory -k check-scan check-views check-integration || status=1; \
-	wait $$run; \
+	wait $$run; run_status=$$?; \
 	tail -n 40 $(LOGS)/signoff_run.log; \
+	$(MAKE) --no-print-directory check-integration-figures || status=1; \
+	if [ $$run_status -ne 0 ] || ! tail -n 1 $(LOGS)/signoff_run.log | grep -q "^SIGNOFF PASS "; then \
+	  echo "signoff: not signed off (sign-off run exit $$run_status)"; status=1; \
+	fi; \
 	exit $$status
 
 # BUMP SOURCES

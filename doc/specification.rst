@@ -813,47 +813,44 @@ layer before the first strap.
 Drop budget
 -----------
 
-The 2.4% at peak (16.8 mV at 0.7 V) is shared out as below. The measured
-column follows the current path of the worst VSS pin, the worse rail, from
-the cell up to its bump. It is scaled so that its parts add up to the solved
-drop, because the sum along the path exceeds it by 19%.
+The 2.4% at peak (16.8 mV at 0.7 V) is shared out between the parts of the
+current path as in the table below, which also gives what each part takes of
+the worst pin's drop on each rail of the routed database. Only the total is a
+limit, so a part may take more than its share while the sum stays within it.
 
-.. list-table:: Drop budget per rail at peak power
-   :header-rows: 1
+.. include:: integration_figures.rst
+   :start-after: .. DROP BY PART
+   :end-before: .. END DROP BY PART
 
-   * - Part
-     - Budget
-     - Measured, VSS
-   * - M9 and M8 mesh from the bump, with V7 and V8
-     - 7.7 mV (1.1%)
-     - 5.5 mV
-   * - M7 to M5 straps, with V5 and V6
-     - 3.5 mV (0.5%)
-     - 2.0 mV
-   * - V2 to V4 stacks and M1 and M2 rails
-     - 3.5 mV (0.5%)
-     - 3.0 mV
-   * - Margin
-     - 2.1 mV (0.3%)
-     -
-   * - Total
-     - 16.8 mV (2.4%)
-     - 10.6 mV (1.51%)
+The sign-off drop analysis writes the current of every grid segment and the
+voltage of every cell pin, but no voltage of the grid above the pins and no
+figure per layer. We derive the parts from the worst pin of each rail:
 
-The mesh part is largest where a point lies between two bumps of the other
-net. The worst VSS pin sits beside the west VDD bump at y = 224 um, and its
-current reaches the nearest VSS bump over 50 um of M8. The rail part is set
-by the 10.8 um M5 pitch. The worst VDD pin (9.4 mV) lies in the same west
-strip, between two VDD bumps of the west column.
+- From the worst pin, the path follows at each node the grid segment that
+  carries the most current, until it reaches a feed point.
+- The rail part is the worst pin's drop less that of the pin nearest to the
+  foot of the first via stack on the path. Both are solved pin voltages.
+- The drop of the pin at the stack foot is shared out between the stacks, the
+  straps and the mesh in proportion to current times resistance along the path
+  above the foot. A wire takes the run's sheet resistance times its length over
+  the strap width of the final DEF. A via takes the run's cut resistance over
+  the cuts that one solver connection stands for, averaged over the net's vias
+  on that layer.
 
-We measured the grid on the last routed database (old outline, 93.1 mW at
-TT), with its grid removed, rebuilt by ``pdn.tcl`` and checked by the
-sign-off drop analysis. Signal wires were left in place, so that database
-serves the drop analysis only. The new die moves the bump array and the
-macros by at most 1.3 um, so we expect the same figures there, but they will
-be measured on the next routed database.
+The path leaves out the current that flows beside it, so its modelled sum is
+not the solved drop, and only its proportions are used. The line under the
+table gives the difference. The mesh part is largest where a pin lies between
+two bumps of the other net, and the rail part is set by the 10.8 um M5 pitch.
 
-.. list-table:: Drop at peak power, worst pin
+Grid measurements
+-----------------
+
+We chose the grid on the routed database of the previous outline (93.1 mW at
+TT), with its grid removed, rebuilt by ``pdn.tcl`` and checked by the sign-off
+drop analysis. Signal wires were left in place, so those databases served the
+drop analysis only.
+
+.. list-table:: Drop at peak power on the previous outline, worst pin
    :header-rows: 1
 
    * - Grid
@@ -876,6 +873,17 @@ be measured on the next routed database.
      - 9.4 mV (1.34%)
      - 10.6 mV (1.51%)
      - runs/grid_from_bumps.rst
+
+The routed database of the new outline is measured by ``make signoff``. Its
+drop and drop map follow.
+
+.. include:: integration_figures.rst
+   :start-after: .. DROP PER RAIL
+   :end-before: .. END DROP PER RAIL
+
+.. include:: integration_figures.rst
+   :start-after: .. DROP MAP
+   :end-before: .. END DROP MAP
 
 Cells are mapped to RVT and LVT. Timing repair may use SLVT for at most 25% of
 cells, which our own cell count checks after each run.

@@ -89,3 +89,41 @@ check-integration-bad: $(STAMPS)/7_views.$(VIEWS_KEY)
 picture: $(STAMPS)/6_final.$(FINAL_KEY)
 	$(OPENROAD) -python scripts/layout_picture.py $(BUILD)/6_final.odb $(BUILD)/layout_units.tsv
 	python3 scripts/layout_render.py $(BUILD)/layout_units.tsv runs/pfc_routed.png
+
+# INTEGRATION FIGURES
+# The integration notes and the power-grid section of the specification include the tables of
+# doc/integration_figures.rst, which are written from the final database, the built models and
+# the make signoff run, together with the drop map. The targets read only what those wrote, so
+# they rebuild nothing.
+FIGURE_RUN ?= build/signoff/pfc
+FIGURE_BUILD = --views $(VIEWS) --def $(BUILD)/6_final.def --config signoff/pfc.toml
+
+.PHONY: integration-figures check-integration-figures check-integration-figures-bad
+
+integration-figures:
+	python3 scripts/integration_figures.py --run $(FIGURE_RUN) $(FIGURE_BUILD) --out doc/integration_figures.rst
+	python3 scripts/drop_map.py $(FIGURE_RUN)/ir signoff/pfc.toml doc/drop_map.png
+
+check-integration-figures:
+	@scratch=$$(mktemp -d); status=0; \
+	python3 scripts/integration_figures.py --run $(FIGURE_RUN) $(FIGURE_BUILD) --check doc/integration_figures.rst || status=1; \
+	python3 scripts/drop_map.py $(FIGURE_RUN)/ir signoff/pfc.toml $$scratch/drop_map.png > $$scratch/drop_map.log 2>&1 || { cat $$scratch/drop_map.log; status=1; }; \
+	cmp -s $$scratch/drop_map.png doc/drop_map.png || { echo "FAIL integration figures: doc/drop_map.png differs from the build"; status=1; }; \
+	rm -rf $$scratch; \
+	exit $$status
+
+# The check must reject a stale figure in the committed file, a report item that it cannot
+# parse and a missing current file, as made by tests/cases/integration_figure_faults.py.
+check-integration-figures-bad:
+	@scratch=$$(mktemp -d); faults=$$scratch/faults; status=0; \
+	python3 tests/cases/integration_figure_faults.py doc/integration_figures.rst $(FIGURE_RUN) $$faults > $$scratch/faults.log 2>&1 || { tail -n 20 $$scratch/faults.log; rm -rf $$scratch; exit 1; }; \
+	python3 scripts/integration_figures.py --run $(FIGURE_RUN) $(FIGURE_BUILD) --check $$faults/integration_figures.rst > $$scratch/stale.log 2>&1 && status=1; \
+	python3 scripts/integration_figures.py --run $$faults/run_report $(FIGURE_BUILD) --check doc/integration_figures.rst > $$scratch/report.log 2>&1 && status=1; \
+	python3 scripts/integration_figures.py --run $$faults/run_missing $(FIGURE_BUILD) --check doc/integration_figures.rst > $$scratch/missing.log 2>&1 && status=1; \
+	grep -h "^FAIL\|^[-+]  " $$scratch/stale.log $$scratch/report.log $$scratch/missing.log | cut -c1-160; \
+	grep -q -F -- "-     - 3.23% (22.6 mV)" $$scratch/stale.log || { echo "check-integration-figures-bad: not caught: stale figure"; status=1; }; \
+	grep -q -F "unparsed ir item drop/VSS" $$scratch/report.log || { echo "check-integration-figures-bad: not caught: report item"; status=1; }; \
+	grep -q -F "VSS.current.csv is missing or empty" $$scratch/missing.log || { echo "check-integration-figures-bad: not caught: missing file"; status=1; }; \
+	rm -rf $$scratch; \
+	test $$status -eq 0 || { echo "check-integration-figures-bad: a fault passed or failed for another reason"; exit 1; }; \
+	echo "check-integration-figures-bad: every fault caught"

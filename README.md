@@ -125,14 +125,19 @@ targets:
 | `make scan`, `cts`, `route`, `eco`, `final` | scan stitching, clock trees and repair, routing, threshold-flavour ECO on the routed database, fill and GDS |
 | `make views` | the hand-off views: GDS, abstract LEF, Liberty model per corner, SDC of every mode, SPEF per corner, netlist, routed database, chain list |
 | `make update-views`, `picture` | copy the rebuilt abstract and models into `views/`; draw `runs/pfc_routed.png` from the final database |
-| `make signoff` | the whole flow and views, `signoff run --record` on every check, and the project's own checks beside it |
+| `make signoff` | the whole flow and views, `signoff run --record` on every check, the project's own checks beside it, and the integration figures against the run |
+| `make integration-figures`, `check-integration-figures`, `check-integration-figures-bad` | write `doc/integration_figures.rst` and `doc/drop_map.png` from the build and its sign-off run; compare them; the comparison on bad inputs |
 | `make checks` | four-state reset check, SLVT share, utilization, MBIST through the TAP, netlist throughput, scan shift through every chain |
 | `make checks-bad`, `check-floorplan-bad`, `check-scan-bad`, `check-views-bad`, `check-integration-bad` | the same checks on bad inputs from `tests/cases/`, which they must reject |
 | `make check-scan`, `check-views`, `check-integration` | chain balance, placement order and stitching wire on the final block; the views well formed; two instances placed from the LEF and timed with the models |
 | `make bump-sources` | prints the supply bump feed points that `signoff/pfc.toml` holds for the drop analysis |
 | `make model` | the reference model self-test, the cycle model and the Murphi models (needs rumur) |
 
-`NUM_THREADS` sets the thread count of every OpenROAD run (default 4). Build output goes to `build/`.
+`NUM_THREADS` sets the thread count of every OpenROAD run. It is pinned at 12, the count that the released database
+was built with, because global placement and the tree give another database at another count, and a clean checkout
+must rebuild the signed-off one. CI sets 8, since it stops at global placement. Build output goes to `build/`.
+
+`make signoff` fails when an own check fails and when the sign-off run ends with anything but `SIGNOFF PASS`.
 
 ## Tools
 
