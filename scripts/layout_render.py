@@ -88,8 +88,8 @@ def layer(key, fill, frame=None):
 
 
 # CELLS BY UNIT
-# Cells are binned at about two pixels, each bin showing the unit with the most cell area
-# in it, because single cells are far below a pixel and would blend into grey.
+# Cells are binned at about two pixels, because single cells are far below a pixel and
+# would blend into grey.
 bin_size = 2.0 / scale
 columns = int((die[2] - die[0]) / bin_size) + 1
 rows = int((die[3] - die[1]) / bin_size) + 1
@@ -101,11 +101,22 @@ for number, (unit, _, _) in enumerate(legend):
     column = ((boxes[:, 0] + boxes[:, 2]) / 2 - die[0]) / bin_size
     row = ((boxes[:, 1] + boxes[:, 3]) / 2 - die[1]) / bin_size
     numpy.add.at(area[number], (row.astype(int), column.astype(int)), (boxes[:, 2] - boxes[:, 0]) * (boxes[:, 3] - boxes[:, 1]))
+unit_area = area.sum(axis=(1, 2))
+
 # Each bin also counts its eight neighbours at lower weight, to fill the gaps that the row
-# pitch leaves at this scale without washing out a narrow strip such as a descriptor stage.
+# pitch leaves at this scale.
 padded = numpy.pad(area, ((0, 0), (1, 1), (1, 1)))
 area = sum((2 - abs(dy)) * (2 - abs(dx)) * padded[:, 1 + dy:rows + 1 + dy, 1 + dx:columns + 1 + dx] for dy in (-1, 0, 1) for dx in (-1, 0, 1))
-winner = numpy.where(area.sum(axis=0) > 1.6 * bin_size * bin_size, area.argmax(axis=0), -1)
+density = area / (16 * bin_size * bin_size)
+
+# WINNER PER BIN
+# A bin shows the unit with the most cell area, unless a smaller unit fills a fifth of it.
+# Smaller units are then drawn over larger ones, so a strip two or three bins wide, such
+# as descriptor stage 1 at the west edge, is not taken over by the lookup logic around it.
+winner = numpy.where(density.sum(axis=0) > 0.1, area.argmax(axis=0), -1)
+for number in numpy.argsort(-unit_area, kind="stable"):
+    winner[density[number] >= 0.2] = number
+
 die_layer = layer("die", "#ffffff", "#000000")
 for number, (unit, _, colour) in enumerate(legend):
     region = db.Region()
