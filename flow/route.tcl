@@ -32,14 +32,16 @@ foreach inst [$block getInsts] {
 }
 
 # TIMING AT GLOBAL ROUTE
-# Extraction read the slew of long scan-enable branches up to 20% above this estimate, so
-# slew is repaired to 20% inside the limit. Hold is repaired to 7 ps: chain hops between two
+# Extraction reads the slew of nets of 25 loads and more up to 36% above this estimate
+# (net14391 of 45 loads, 240 ps here and 318 ps extracted), so slew is repaired to 30%
+# inside the limit (runs/route_repeat.rst). Hold is repaired to 7 ps: chain hops between two
 # gated branches that this estimate left at 2.8 ps read -2.0 ps once extracted
 # (runs/closure_first.rst).
 set hold_margin 7
+set slew_margin 30
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20
+repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use $delay_cells
@@ -52,9 +54,10 @@ global_route -end_incremental -congestion_report_file $out/reports/5_1_congestio
 # SECOND REPAIR ROUND
 # Once the repaired nets are routed again, the fill-word selects of the banks (about 90
 # loads each) read up to 40 ps slower than the estimate that the first round repaired to,
-# so setup and hold are repaired once more on the new routes.
+# so slew, setup and hold are repaired once more on the new routes.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
