@@ -1,5 +1,5 @@
-# Placement, the tree and routing give the same database only at the same thread count, so
-# the count is pinned to the one that the released database was built with.
+# Pinned at the count that the released database was built with, so that a clean checkout
+# builds it again exactly as it was made.
 NUM_THREADS ?= 12
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -16,7 +16,10 @@ export OUT_DIR := $(BUILD)
 export CLOCK_PERIOD := 909
 
 YOSYS := yosys
-OPENROAD := openroad -threads $(NUM_THREADS) -no_init -exit
+# OpenROAD runs with address randomization off. The detailed placer's mirroring visits
+# cells in an order that follows their addresses, so the tree stage gave two different
+# databases from one input (runs/route_repeat.rst).
+OPENROAD := setarch -R openroad -threads $(NUM_THREADS) -no_init -exit
 
 .PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-bad clean-flow
 
