@@ -16,9 +16,8 @@ export OUT_DIR := $(BUILD)
 export CLOCK_PERIOD := 909
 
 YOSYS := yosys
-# OpenROAD runs with address randomization off. The detailed placer's mirroring visits
-# cells in an order that follows their addresses, so the tree stage gave two different
-# databases from one input (runs/route_repeat.rst).
+# OpenROAD runs with address randomization off, so that a tool that visits objects in the
+# order of their addresses meets the same order in every run (runs/route_repeat.rst).
 OPENROAD := setarch -R openroad -threads $(NUM_THREADS) -no_init -exit
 
 .PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-bad clean-flow

@@ -324,7 +324,6 @@ foreach entry $report {
 
 # LEGALIZE
 detailed_placement
-optimize_mirroring
 
 # SCAN ORDER
 # The chains are ordered on the legal placement. Ordered before legalization, their hops

@@ -77,7 +77,6 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 write_db $out/4_2_cts_repair.odb
 

@@ -48,7 +48,6 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 detailed_placement
-optimize_mirroring
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_repair.rpt
 
 # SECOND REPAIR ROUND
@@ -63,7 +62,6 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 detailed_placement
-optimize_mirroring
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_repair2.rpt
 check_placement -verbose
 write_db $out/5_1_global_route.odb

@@ -528,6 +528,5 @@ unset_case_analysis [get_pins u_tap.test_mode_reg/QN]
 estimate_parasitics -placement
 repair_design
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 write_db $out/3_3_scan.odb

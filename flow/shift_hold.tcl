@@ -21,7 +21,6 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $delay_cells
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 write_db $out/4_cts.odb
 
