@@ -461,9 +461,9 @@ def write(arguments):
 
     # BUILD
     text += [".. BUILD", "",
-             f"The generated tables come from the sign-off run ``{run_name}`` with verdict {report['verdict']}, "
-             f"on the final database whose SHA-256 begins ``{database}``, and from the Liberty models that "
-             "this run read.", "", ".. END BUILD", ""]
+             f"The generated tables come from the sign-off run ``{run_name}`` on the final database whose "
+             f"SHA-256 begins ``{database}``, and from the Liberty models that this run read.", "",
+             ".. END BUILD", ""]
 
     # CLOCK LATENCY
     rows_latency = []
