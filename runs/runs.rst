@@ -144,3 +144,30 @@ macros.
      - 0 router markers; drc passes
      - 32,047 um2 of cells (53.19% with macros)
      - release_1_0.rst
+   * - Clean rebuild of release 1.0: ``make signoff`` in a fresh clone of ``9840923``
+     - ``SIGNOFF FAIL``: electrical, rebuilt
+     - +4.3 ps (signoff, SS)
+     - 0 ps
+     - +2.2 ps FF; hold cells 4,612 at the tree, 41 in shift, 1,481 + 25 at global route
+     - not kept
+     - 0 router markers; drc passes
+     - not kept
+     - rebuild_first.rst
+   * - Repeat tests: every stage run twice or against the release; mirroring found to follow addresses
+     - Global route
+     - +0.1 ps (flow, SS)
+     - 0 ps
+     - equal databases in two clean builds without mirroring
+     - not judged
+     - not run
+     - not judged
+     - route_repeat.rst
+   * - Clean build without mirroring, slew repaired 30% inside the limit; ``make signoff``
+     - Routed, filled GDS; views
+     - +6.0 ps (flow ECO stage, SS)
+     - 0 ps
+     - +2.1 ps FF (flow); hold cells 3,958 at the tree, 12 in shift, 1,499 + 10 at global route
+     - no overflow in global routing
+     - 0 router markers
+     - 32,192 um2 of cells (53% with macros, flow report)
+     - rebuild_second.rst

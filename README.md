@@ -16,15 +16,30 @@ and no script joins the timing of several levels.
 
 **Release 1.0** is the design at commit `cede7af`. `signoff run signoff/pfc.toml --release` on its build ends
 `SIGNOFF PASS pfc: 30 passed; not applicable: frozen, antenna, levels, faults`, with the lock and record checks
-included (`runs/release_1_0.rst`). `signoff/pending` is empty. What stays open (below) is the CI time aim.
+included (`runs/release_1_0.rst`). That build was made in steps at three commits: placement at `d45fd05`, routing
+at `2d7a396`, and the ECO stage, fill, GDS and views at `a1cb4fa` (`runs/closure_third.rst`). Release 1.0 is
+rebuilt by checking out `cede7af` and running `make signoff NUM_THREADS=12`, but that rebuild does not give the
+same block, as below.
 
-The whole flow ran from an empty build folder in a fresh clone with 12 threads: placement at `d45fd05`, routing at
-`2d7a396`, and the ECO stage, fill, GDS and views at `a1cb4fa` (`runs/closure_third.rst`). `make signoff
-NUM_THREADS=12` at `242f81b` on a copy of that build ended `SIGNOFF PASS` in 1 h 30 min, with every own check
-passing beside it. The release run at `cede7af` read the same inputs, by content hash, and took 1 h 30 min as well.
-The commits up to `cede7af` change only the committed views, `signoff/pending`, documents and records, so make
-rebuilds nothing on that build. The commits after the release change the testbench, the CI target and documents,
-which no flow stage reads. The figures below come from these runs, which read the same figures.
+**A clean rebuild of release 1.0 fails.** `make signoff` in a fresh clone of `9840923` with an empty build folder
+and 12 threads ended `SIGNOFF FAIL pfc (not signed off): 26 passed; failed: electrical, rebuilt`
+(`runs/rebuild_first.rst`). Its block had 20 pins over the 0.32 ns slew limit at SS (worst 0.3369 ns), and its
+slow Liberty model differed from the committed one in 3,395 entries. Two causes were found and removed
+(`runs/route_repeat.rst`):
+- The detailed placer's mirroring step visits nets in the order of their addresses, so one input gave two
+  databases. No stage mirrors cells now, and OpenROAD runs with address randomization off. Two clean builds of
+  `b7c116c` then gave equal databases at every stage up to global route. Detailed routing has not yet been run
+  twice from one input.
+- Global-route repair worked to 20% inside the slew limit, and extraction reads the slew of nets of 25 loads and
+  more up to 36% above the global-route estimate. Repair now works to 30% inside it, in both rounds. On the clean
+  build of `b7c116c` one pin was still over the limit on the flow's extraction and was repaired by the ECO stage.
+
+**Release 1.0.1 is not declared yet.** The clean build of `b7c116c` (`runs/rebuild_second.rst`) reached routed
+views with setup +6.0 ps at SS and hold +2.1 ps at FF on the flow's own extraction, and 0 router markers. Its
+abstract and models are now committed in `views/`. Its sign-off run was stopped after its first checks, so
+nothing about it is signed off, and `doc/integration_figures.rst` and `doc/drop_map.png` still come from the release 1.0
+build. Release 1.0.1 is declared once `make signoff` in a clean checkout gives SIGNOFF PASS with every own check,
+followed by a `--release` run on that build. The targets table below gives release 1.0's figures.
 
 ## Targets and measured results
 
@@ -92,6 +107,11 @@ Closed:
 - the own checks on the final build: four-state reset (0 unknown of 21,711 samples), SLVT share, utilization, MBIST
   through the TAP, throughput, the scan shift simulation and the chain check pass;
 - release 1.0: the `--release` run at `cede7af` passes every release bar (`runs/release_1_0.rst`);
+- after release 1.0: `make signoff` fails unless the run ends `SIGNOFF PASS`, the thread count is pinned at 12, the
+  integration notes and the specification's power-grid figures are generated from the build and its run and
+  compared on every `make signoff` (`make check-integration-figures`, with its bad-input target), the layout
+  picture keeps narrow unit strips, the flow repeats up to global route, and slew is repaired with a margin taken
+  from the measured estimate error (`runs/route_repeat.rst`);
 - after the release, the mutant that holds one macro enable at 1 (`sram_ce` of bank 3 low), which changes only
   power, is caught: every bench run ends with 256 quiet cycles in which no macro may be enabled (specification,
   Power). `signoff run --only lock,design,bench,coverage,mutants,gatesim` on the release build then passes, with
@@ -100,6 +120,11 @@ Closed:
   comes only at the end of a run, so an enable that leaks only in short idle gaps during traffic would not be seen.
 
 Open:
+- release 1.0.1: a clean-checkout `make signoff` that passes with every own check, and a `--release` run on its
+  build. The clean build of `b7c116c` has no sign-off run yet, detailed routing has not been shown to repeat, and
+  the integration figures must be written from the run of the database that is signed off. Without mirroring,
+  detailed routing took 1 h 46 min and peaked at 45.9 GB of the machine's 48, against 1 h 13 min and 41.7 GB;
+- the slew margin still left one pin over the limit to the ECO stage on the build of `b7c116c`;
 - CI takes about 26 minutes against the aim of 20. `.ci/run` in a fresh clone with an empty build folder at
   `4220d7d` took 27 min 53 s. Synthesis took 1.5 min, floorplan and power grid 2.3 min, and timing- and
   routability-driven global placement 19.7 min. After that, `signoff run --early` took 4.1 min on 4 jobs, with the
