@@ -171,3 +171,12 @@ macros.
      - 0 router markers
      - 32,192 um2 of cells (53% with macros, flow report)
      - rebuild_second.rst
+   * - Hold cells by kind; tree-stage and placement experiments from the clean build's databases
+     - Global route (experiments)
+     - 0.0 ps (flow, SS, best experiment)
+     - 0 ps
+     - +6.6 ps FF (flow); hold cells 2,179 at the tree, 12 in shift, 1,052 + 22 at global route
+     - not read
+     - not run
+     - not judged
+     - hold_cells_causes.rst

@@ -36,9 +36,10 @@ slow Liberty model differed from the committed one in 3,395 entries. Two causes 
 
 **Release 1.0.1 is not declared yet.** The clean build of `b7c116c` (`runs/rebuild_second.rst`) reached routed
 views with setup +6.0 ps at SS and hold +2.1 ps at FF on the flow's own extraction, and 0 router markers. Its
-abstract and models are now committed in `views/`. Its sign-off run was stopped after its first checks, so
-nothing about it is signed off, and `doc/integration_figures.rst` and `doc/drop_map.png` still come from the release 1.0
-build. Release 1.0.1 is declared once `make signoff` in a clean checkout gives SIGNOFF PASS with every own check,
+abstract and models are now committed in `views/`. Its sign-off run was stopped after its first checks. A
+later run of only the ir, power and clocks checks on it passed all three (VDD 1.11%, VSS 1.31%, 90.6 mW), and
+`doc/integration_figures.rst` and `doc/drop_map.png` are written from that run. Nothing about this build is signed
+off yet. Release 1.0.1 is declared once `make signoff` in a clean checkout gives SIGNOFF PASS with every own check,
 followed by a `--release` run on that build. The targets table below gives release 1.0's figures.
 
 ## Targets and measured results
@@ -125,6 +126,8 @@ Open:
   the integration figures must be written from the run of the database that is signed off. Without mirroring,
   detailed routing took 1 h 46 min and peaked at 45.9 GB of the machine's 48, against 1 h 13 min and 41.7 GB;
 - the slew margin still left one pin over the limit to the ECO stage on the build of `b7c116c`;
+- hold cells, global placement time and detailed-route memory: their causes are measured on the clean build and
+  two fixes are tried up to global route (`runs/hold_cells_causes.rst`), none of them in the flow yet;
 - CI takes about 26 minutes against the aim of 20. `.ci/run` in a fresh clone with an empty build folder at
   `4220d7d` took 27 min 53 s. Synthesis took 1.5 min, floorplan and power grid 2.3 min, and timing- and
   routability-driven global placement 19.7 min. After that, `signoff run --early` took 4.1 min on 4 jobs, with the
