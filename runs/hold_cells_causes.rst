@@ -146,8 +146,15 @@ about 3 minutes. We tried three changes at 3 to 8 threads:
   repair had not ended after 20 min and was stopped. A repair after a
   placement without timing had not ended after 14 min either.
 
-The repair of about 1,000 nets costs the time wherever it runs, so the CI aim
-will not be met by the routability setting alone. Global-route overflow of the
+Stack samples of the running repair (``gdb``, 13 samples 15 to 20 s apart in
+two runs, one with ``scan_en`` free and one with it held) found it nearly each
+time inside ``RepairDesign::repairNet``, rebuilding a net's Steiner tree
+(``pdr::primDijkstra``) or reducing its wire to a pi model, and once updating
+delays. Repair estimates a net again after each buffer that it inserts, so a
+net of many loads is estimated over and over, and the cost grows faster than
+the number of its loads. Which nets cost the most was not found. The repair of
+about 1,000 nets costs the time wherever it runs, so the CI aim will not be met
+by the routability setting alone. Global-route overflow of the
 run without routability mode was not read, because the route stage prints no
 overflow when there is none.
 

@@ -180,3 +180,12 @@ macros.
      - not run
      - not judged
      - hold_cells_causes.rst
+   * - Third clean build, ``make signoff`` in a fresh clone of ``17aa2f2``
+     - Routed, filled GDS; views
+     - +6.0 ps (flow ECO stage, SS)
+     - 0 ps
+     - +2.1 ps FF (flow); hold cells 3,958 at the tree, 12 in shift, 1,499 + 10 at global route
+     - no overflow in global routing
+     - 0 router markers
+     - equal to the clean build of ``b7c116c``
+     - rebuild_third.rst

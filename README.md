@@ -28,8 +28,9 @@ slow Liberty model differed from the committed one in 3,395 entries. Two causes 
 (`runs/route_repeat.rst`):
 - The detailed placer's mirroring step visits nets in the order of their addresses, so one input gave two
   databases. No stage mirrors cells now, and OpenROAD runs with address randomization off. Two clean builds of
-  `b7c116c` then gave equal databases at every stage up to global route. Detailed routing has not yet been run
-  twice from one input.
+  `b7c116c` then gave equal databases at every stage up to global route. A third clean build, of `17aa2f2`, then
+  gave the same databases at every stage, detailed routing included, and the committed views
+  (`runs/rebuild_third.rst`).
 - Global-route repair worked to 20% inside the slew limit, and extraction reads the slew of nets of 25 loads and
   more up to 36% above the global-route estimate. Repair now works to 30% inside it, in both rounds. On the clean
   build of `b7c116c` one pin was still over the limit on the flow's extraction and was repaired by the ECO stage.
@@ -122,8 +123,8 @@ Closed:
 
 Open:
 - release 1.0.1: a clean-checkout `make signoff` that passes with every own check, and a `--release` run on its
-  build. The clean build of `b7c116c` has no sign-off run yet, detailed routing has not been shown to repeat, and
-  the integration figures must be written from the run of the database that is signed off. Without mirroring,
+  build. The third clean build repeats the clean build of `b7c116c` exactly, detailed routing included,
+  and its sign-off run decides the release. Without mirroring,
   detailed routing took 1 h 46 min and peaked at 45.9 GB of the machine's 48, against 1 h 13 min and 41.7 GB;
 - the slew margin still left one pin over the limit to the ECO stage on the build of `b7c116c`;
 - hold cells, global placement time and detailed-route memory: their causes are measured on the clean build and
