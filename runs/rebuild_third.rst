@@ -59,4 +59,60 @@ hold +2.1 ps at FF in every mode on the flow's extraction, and SLVT 350 of 91,43
 Sign-off
 --------
 
-The sign-off run of this build had not ended when this record was written.
+The sign-off run passed every check that had reported when this record was
+written except slack, which fails on hold at three input-port endpoints::
+
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  drc          3 of 3 items passed, 1239 s
+    PASS  lvs          7 of 7 items passed, 553 s
+    PASS  electrical   25 of 25 items passed, 2356 s
+    PASS  power        5 of 5 items passed, 4586 s
+    FAIL  slack        76 of 84 items passed, 2364 s
+            fail hold/func/FF: -0.003937 ns (at least 0), fill_index[1] to u_fill.held_bucket[1]_reg/D; 3 of 37279 endpoints miss, by 0.008804 ns in all
+            fail hold/func/TT: -0.002579 ns (at least 0), fill_index[1] to u_fill.held_bucket[1]_reg/D; 2 of 37279 endpoints miss, by 0.00392 ns in all
+
+The same three endpoints fail in all four modes. Setup passes. The worst path
+at FF, from sign-off's hold report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Time at FF
+   * - Launch: reference register ``bank[1].u_bank.read_lo[54]_reg/CLK``
+     - 225.7 ps
+   * - Data at ``u_fill.held_bucket[1]_reg/D`` (input buffer, one AO21)
+     - 275.2 ps
+   * - Capture clock at ``u_fill.held_bucket[1]_reg/CLK``
+     - 269.5 ps
+   * - Required, with 8 ps uncertainty and 1.6 ps library hold
+     - 279.1 ps
+   * - Slack
+     - -3.9 ps
+
+The input delay counts from the register that ``at_mean_arrival`` takes as
+the mean clock arrival, and the capturing register lies 43.8 ps after it, near
+the edge of the 45.45 ps port-skew band. The ECO stage read every endpoint at
++2.1 ps or more on the flow's extraction, so on input-port hold the flow and
+sign-off differ by about 6 ps. The release build of 1.0 did not show it,
+because its port registers lay elsewhere in the band. The item stands in
+``signoff/pending``.
+
+Beside the run, the own checks passed utilization (53.09%), SLVT share (350
+of 91,437 cells), four-state reset (0 unknown of 21,711 samples), MBIST (23,758
+cycles), throughput (1,981 lookups per 1,000 cycles), scan shift through all
+16 chains, the views and their read-back at both corners. The chain check
+failed on its stitching share::
+
+    stitching: 32400 um, 3.43% of 944905 um of routed wire
+    FAIL stitching is 3.43% of the wire, over 3.0%
+
+Release 1.0 had 2.95% (27,645 um). Its flow mirrored cells after each
+legalization, which also shortened the hops between scan pins, and the flow no
+longer mirrors because that step does not repeat (``route_repeat.rst``). The
+share of the clean build of ``b7c116c`` was not measured, since its own checks
+were stopped. This item stands in ``signoff/pending`` too.
+
+Because slack fails, ``make signoff`` must end with a failing status on this
+build, which is the first run to show the target's status following the
+verdict. Release 1.0.1 is not declared on it.

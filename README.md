@@ -35,13 +35,19 @@ slow Liberty model differed from the committed one in 3,395 entries. Two causes 
   more up to 36% above the global-route estimate. Repair now works to 30% inside it, in both rounds. On the clean
   build of `b7c116c` one pin was still over the limit on the flow's extraction and was repaired by the ECO stage.
 
-**Release 1.0.1 is not declared yet.** The clean build of `b7c116c` (`runs/rebuild_second.rst`) reached routed
-views with setup +6.0 ps at SS and hold +2.1 ps at FF on the flow's own extraction, and 0 router markers. Its
-abstract and models are now committed in `views/`. Its sign-off run was stopped after its first checks. A
-later run of only the ir, power and clocks checks on it passed all three (VDD 1.11%, VSS 1.31%, 90.6 mW), and
-`doc/integration_figures.rst` and `doc/drop_map.png` are written from that run. Nothing about this build is signed
-off yet. Release 1.0.1 is declared once `make signoff` in a clean checkout gives SIGNOFF PASS with every own check,
-followed by a `--release` run on that build. The targets table below gives release 1.0's figures.
+**Release 1.0.1 is not declared.** `make signoff` in a fresh clone of `17aa2f2`, with an empty build folder and
+12 threads, rebuilt the clean build of `b7c116c` byte for byte, detailed routing included, and its views equal
+the committed ones (`runs/rebuild_third.rst`). The flow therefore repeats. That build fails two items, both in
+`signoff/pending`:
+- slack: hold -3.9 ps at FF and -2.6 ps at TT on three input-port endpoints (worst `fill_index[1]` to
+  `u_fill.held_bucket[1]_reg/D`), which the flow's own extraction read at +2.1 ps or more. Setup passes;
+- the own chain check: scan stitching is 3.43% of the routed wire, over the 3% limit, since the flow no longer
+  mirrors cells (2.95% in release 1.0).
+
+The integration figures (`doc/integration_figures.rst`, `doc/drop_map.png`) come from a run of the ir, power and
+clocks checks on the same database (VDD 1.11%, VSS 1.31%, 90.6 mW), all of which passed. Release 1.0.1 is declared
+once `make signoff` in a clean checkout gives SIGNOFF PASS with every own check, followed by a `--release` run on
+that build. The targets table below gives release 1.0's figures.
 
 ## Targets and measured results
 
@@ -123,9 +129,9 @@ Closed:
 
 Open:
 - release 1.0.1: a clean-checkout `make signoff` that passes with every own check, and a `--release` run on its
-  build. The third clean build repeats the clean build of `b7c116c` exactly, detailed routing included,
-  and its sign-off run decides the release. Without mirroring,
-  detailed routing took 1 h 46 min and peaked at 45.9 GB of the machine's 48, against 1 h 13 min and 41.7 GB;
+  build. The clean-checkout build of `17aa2f2` repeats exactly but misses input-port hold by 3.9 ps at FF and the
+  stitching share (3.43%). Without mirroring, detailed routing took 1 h 46 min and peaked at 44.9 to 45.9 GB of
+  the machine's 48, against 1 h 13 min and 41.7 GB;
 - the slew margin still left one pin over the limit to the ECO stage on the build of `b7c116c`;
 - hold cells, global placement time and detailed-route memory: their causes are measured on the clean build and
   two fixes are tried up to global route (`runs/hold_cells_causes.rst`), none of them in the flow yet;
