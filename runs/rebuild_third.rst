@@ -113,6 +113,7 @@ longer mirrors because that step does not repeat (``route_repeat.rst``). The
 share of the clean build of ``b7c116c`` was not measured, since its own checks
 were stopped. This item stands in ``signoff/pending`` too.
 
-Because slack fails, ``make signoff`` must end with a failing status on this
-build, which is the first run to show the target's status following the
-verdict. Release 1.0.1 is not declared on it.
+The routing, ir, clocks and remaining checks had not reported when this
+record was written, and the run was stopped there, so neither the verdict line
+nor the exit status of ``make signoff`` on a failing verdict was seen. Release
+1.0.1 is not declared on this build.
