@@ -32,7 +32,7 @@ FLOORPLAN_KEY := $(call digest,flow/floorplan.tcl flow/libraries.tcl,$(SYNTH_KEY
 SCAN_KEY := $(call digest,flow/scan_swap.tcl,$(FLOORPLAN_KEY))
 PDN_KEY := $(call digest,flow/pdn.tcl,$(SCAN_KEY))
 GLOBAL_KEY := $(call digest,flow/global_place.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl,$(PDN_KEY) $(PLACE_DENSITY))
-PLACE_KEY := $(call digest,flow/place.tcl,$(GLOBAL_KEY))
+PLACE_KEY := $(call digest,flow/place.tcl flow/mirror.tcl,$(GLOBAL_KEY))
 
 # Run a stage into its log, show the end of the log if it fails, and renew its stamp.
 define stage

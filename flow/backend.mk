@@ -3,11 +3,11 @@
 SHIFT_SDC := constraints/shift.sdc constraints/interface.sdc
 export SHIFT_SDC
 
-SCAN_STITCH_KEY := $(call digest,flow/scan_stitch.tcl,$(PLACE_KEY))
-CTS_KEY := $(call digest,flow/cts.tcl flow/scan_reorder.tcl flow/corners.tcl $(FLOW_SDC),$(SCAN_STITCH_KEY))
-CTS_REPAIR_KEY := $(call digest,flow/cts_repair.tcl flow/corners.tcl $(FLOW_SDC),$(CTS_KEY))
-SHIFT_KEY := $(call digest,flow/shift_hold.tcl $(SHIFT_SDC),$(CTS_REPAIR_KEY))
-ROUTE_KEY := $(call digest,flow/route.tcl,$(SHIFT_KEY))
+SCAN_STITCH_KEY := $(call digest,flow/scan_stitch.tcl flow/mirror.tcl,$(PLACE_KEY))
+CTS_KEY := $(call digest,flow/cts.tcl flow/mirror.tcl flow/scan_reorder.tcl flow/corners.tcl $(FLOW_SDC),$(SCAN_STITCH_KEY))
+CTS_REPAIR_KEY := $(call digest,flow/cts_repair.tcl flow/mirror.tcl flow/corners.tcl $(FLOW_SDC),$(CTS_KEY))
+SHIFT_KEY := $(call digest,flow/shift_hold.tcl flow/mirror.tcl $(SHIFT_SDC),$(CTS_REPAIR_KEY))
+ROUTE_KEY := $(call digest,flow/route.tcl flow/mirror.tcl,$(SHIFT_KEY))
 # Modes whose last misses the routed database repairs, one session each on one extraction.
 # The repair only swaps cells between threshold flavours, which share footprint and pins, so
 # no net is routed again and the extraction serves every mode.

@@ -324,6 +324,8 @@ foreach entry $report {
 
 # LEGALIZE
 detailed_placement
+source [file dirname [info script]]/mirror.tcl
+mirror_cells
 
 # SCAN ORDER
 # The chains are ordered on the legal placement. Ordered before legalization, their hops

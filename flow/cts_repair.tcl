@@ -17,6 +17,9 @@ set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# The port budgets are referred again now that the tree's wires are estimated
+# (constraints/interface.sdc).
+port_budgets
 repair_design
 repair_timing -setup -repair_tns 100
 
@@ -77,6 +80,8 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 
 detailed_placement
+source [file dirname [info script]]/mirror.tcl
+mirror_cells
 check_placement -verbose
 write_db $out/4_2_cts_repair.odb
 

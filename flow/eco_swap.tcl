@@ -2,9 +2,11 @@ set mode $::env(ECO_MODE)
 
 read_db $::env(ECO_IN)
 source [file dirname [info script]]/corners.tcl
+# The extraction is read before the SDC, as sign-off does, so that the port budgets are
+# referred to the register nearest the mean with the routed wires.
+foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
 set ::clock_tree_built 1
 foreach sdc $::env(ECO_SDC) { read_sdc $sdc }
-foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -28,10 +28,13 @@ repair_timing -setup -setup_margin 0 -skip_pin_swap
 global_connect
 
 # DETAILED PLACEMENT
-# No stage mirrors cells after legalization. optimize_mirroring visits nets in the order of
-# their addresses, so one input gave two databases in the tree stage, and in its repair even
-# with address randomization off (runs/route_repeat.rst). It took about 1% off the HPWL.
+# Every legalization is followed by the flow's own mirroring pass (flow/mirror.tcl), which
+# visits cells by name. optimize_mirroring visits nets in the order of their addresses, so
+# one input gave two databases in the tree stage, and in its repair even with address
+# randomization off (runs/route_repeat.rst).
+source [file dirname [info script]]/mirror.tcl
 detailed_placement
+mirror_cells
 check_placement -verbose
 write_db $out/3_2_place.odb
 

@@ -9,6 +9,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
 file mkdir $out/reports
+source [file dirname [info script]]/mirror.tcl
 
 # GLOBAL ROUTE
 # Signals stay on M2 to M7 and the clock on M5 to M7. M8 and M9 belong to the grid.
@@ -40,6 +41,7 @@ foreach inst [$block getInsts] {
 set hold_margin 7
 set slew_margin 30
 estimate_parasitics -global_routing
+port_budgets
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100
@@ -48,6 +50,7 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 detailed_placement
+mirror_cells
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_repair.rpt
 
 # SECOND REPAIR ROUND
@@ -55,6 +58,7 @@ global_route -end_incremental -congestion_report_file $out/reports/5_1_congestio
 # loads each) read up to 40 ps slower than the estimate that the first round repaired to,
 # so slew, setup and hold are repaired once more on the new routes.
 estimate_parasitics -global_routing
+port_budgets
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100
@@ -62,6 +66,7 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 detailed_placement
+mirror_cells
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_repair2.rpt
 check_placement -verbose
 write_db $out/5_1_global_route.odb

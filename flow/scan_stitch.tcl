@@ -528,5 +528,7 @@ unset_case_analysis [get_pins u_tap.test_mode_reg/QN]
 estimate_parasitics -placement
 repair_design
 detailed_placement
+source [file dirname [info script]]/mirror.tcl
+mirror_cells
 check_placement -verbose
 write_db $out/3_3_scan.odb

@@ -16,11 +16,16 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 
 # HOLD REPAIR
 estimate_parasitics -placement
+# The port budgets are referred again now that the wires are estimated
+# (constraints/interface.sdc).
+port_budgets
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $delay_cells
 detailed_placement
+source [file dirname [info script]]/mirror.tcl
+mirror_cells
 check_placement -verbose
 write_db $out/4_cts.odb
 

@@ -36,9 +36,22 @@ read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
 
 read_db $::env(VIEW_DB)
 
+# PARASITICS
+if {$::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  # A database from before extraction is timed on its global routes.
+  puts "note: no SPEF given, parasitics are estimated from the global routes"
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -global_routing
+}
+
 # TEST-MODE CONSTRAINTS
 # A session for shift, capture or BIST writes only that mode's SDC, with every mean clock
-# arrival resolved, since the timing model covers the functional mode.
+# arrival resolved, since the timing model covers the functional mode. The parasitics are
+# read first, as in sign-off, so that the reference register is the one nearest the mean
+# with the routed wires.
 if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
   set ::clock_tree_built 1
   foreach sdc [list constraints/$::env(VIEW_MODE).sdc constraints/interface.sdc] { read_sdc $sdc }
@@ -50,17 +63,6 @@ if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
   }
   write_text $sdc $text
   exit
-}
-
-# PARASITICS
-if {$::env(VIEW_SPEF) ne ""} {
-  read_spef $::env(VIEW_SPEF)
-} else {
-  # A database from before extraction is timed on its global routes.
-  puts "note: no SPEF given, parasitics are estimated from the global routes"
-  source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -global_routing
 }
 
 # MODEL CONSTRAINTS
