@@ -189,3 +189,21 @@ macros.
      - 0 router markers
      - equal to the clean build of ``b7c116c``
      - rebuild_third.rst
+   * - Input-port hold: flow against sign-off on the third build's final database
+     - Final (analysis sessions)
+     - not judged
+     - not judged
+     - worst input endpoint at FF: +2.07 ps with the SDC read before the extraction, -3.07 ps after it; sign-off -3.94 ps
+     - not read
+     - not run
+     - not judged
+     - input_hold_reference.rst
+   * - Fourth clean build, ``make signoff`` in a fresh clone of ``bef8e14``
+     - Routed, filled GDS; views; sign-off
+     - +5.2 ps (sign-off, SS)
+     - 0 ps
+     - +2.1 ps FF, +6.3 ps TT (sign-off); hold cells 4,154 at the tree, 38 in shift, 1,319 + 15 at global route
+     - not read
+     - 0 router markers
+     - utilization 53.10%
+     - rebuild_fourth.rst
