@@ -69,13 +69,23 @@ functional SDC and an extraction, and reported hold into
      - ``bank[2].u_bank.fill_entry_q[40]_reg``
      - +0.6 ps
      - -3.03 ps
+   * - fast
+     - SPEF, then SDC (as sign-off)
+     - flow
+     - ``bank[1].u_bank.read_lo[54]_reg``
+     - 0.0 ps
+     - -3.94 ps
 
 The sign-off report itself gives -3.9 ps, with ``bank[1].u_bank.read_lo[54]_reg``
-as the reference. The two extractions give the same slack on this path, so the
-rest, about 0.9 ps, comes from the sign-off session's own copies of the
-sequential libraries, which drop the ``when`` conditions of the clock gates'
-arcs. The flow's hold margins (7 ps at global route, 2 ps in the ECO stage)
-cover that rest.
+as the reference. A one-corner session at FF that reads the extraction first,
+as sign-off does, gives -3.94 ps too, with the platform's libraries and with
+sign-off's own copies of the sequential libraries alike. The rest of the
+two-corner figure (-3.07 ps) lies in the reference register: sign-off's pick
+and the two-corner pick both stand within 0.07 ps of the mean by their mean
+latency, but a hold check launches on the early latency, which is 225.7 ps
+for ``read_lo[54]`` and 226.5 ps for ``stale_port[3]``. That 0.8 ps stays
+with the two-corner sessions of the flow; the flow's hold margins (7 ps at
+global route, 2 ps in the ECO stage) cover it.
 
 The cause is the order: with the SDC read before the wires, the flow's
 reference register stood 4.7 ps late at FF, and every input-port hold check

@@ -35,19 +35,24 @@ slow Liberty model differed from the committed one in 3,395 entries. Two causes 
   more up to 36% above the global-route estimate. Repair now works to 30% inside it, in both rounds. On the clean
   build of `b7c116c` one pin was still over the limit on the flow's extraction and was repaired by the ECO stage.
 
-**Release 1.0.1 is not declared.** `make signoff` in a fresh clone of `17aa2f2`, with an empty build folder and
-12 threads, rebuilt the clean build of `b7c116c` byte for byte, detailed routing included, and its views equal
-the committed ones (`runs/rebuild_third.rst`). The flow therefore repeats. That build fails two items, both in
-`signoff/pending`:
-- slack: hold -3.9 ps at FF and -2.6 ps at TT on three input-port endpoints (worst `fill_index[1]` to
-  `u_fill.held_bucket[1]_reg/D`), which the flow's own extraction read at +2.1 ps or more. Setup passes;
-- the own chain check: scan stitching is 3.43% of the routed wire, over the 3% limit, since the flow no longer
-  mirrors cells (2.95% in release 1.0).
+**Release 1.0.1 is not declared.** The clean-checkout build of `17aa2f2` (`runs/rebuild_third.rst`) repeated the
+earlier build byte for byte but failed hold at three input-port endpoints (-3.9 ps at FF) and the scan-stitch
+share (3.43%). Both causes were found and removed at `bef8e14`:
+- the flow's ECO stage read the SDC before its extraction, so its port budgets counted from a register picked
+  on the timing without wires, 4.7 ps after the mean at FF; the flow now refers the budgets once the wires are
+  in, as sign-off does (`runs/input_hold_reference.rst`);
+- cells are mirrored again after each legalization, by the flow's own pass, which visits cells by name
+  (`flow/mirror.tcl`), so it repeats.
 
-The integration figures (`doc/integration_figures.rst`, `doc/drop_map.png`) come from a run of the ir, power and
-clocks checks on the same database (VDD 1.11%, VSS 1.31%, 90.6 mW), all of which passed. Release 1.0.1 is declared
-once `make signoff` in a clean checkout gives SIGNOFF PASS with every own check, followed by a `--release` run on
-that build. The targets table below gives release 1.0's figures.
+`make signoff` in a fresh clone of `bef8e14`, with an empty build folder and 12 threads, then passed slack in
+every mode and corner (setup +5.2 ps at SS, hold +2.1 ps at FF and +6.3 ps at TT) and the stitching share (2.93%),
+with every own check passing (`runs/rebuild_fourth.rst`). Its sign-off failed `rebuilt`, as it had to, since
+the committed models were the earlier build's; the models, chain list and layout picture of that build are now
+committed. Release 1.0.1 is declared once `make signoff` at the commit that holds that build's models and
+integration figures gives SIGNOFF PASS with every own check, followed by a `--release` run on that build.
+
+The integration figures (`doc/integration_figures.rst`, `doc/drop_map.png`) still come from the build of
+`17aa2f2` (VDD 1.11%, VSS 1.31%, 90.6 mW). The targets table below gives release 1.0's figures.
 
 ## Targets and measured results
 
@@ -109,7 +114,10 @@ Closed:
   routes nothing;
 - the clock tree: clock-pin slew, since the tree's branch buffers stand among their sinks, and port skew, since no
   register hangs on a branch-point buffer;
-- the scan-stitch share (2.95%), since the chains are ordered on the legal placement;
+- the scan-stitch share (2.93% on the fourth clean build), since the chains are ordered on the legal placement and
+  every legalization is followed by the flow's own mirroring pass, which repeats (`flow/mirror.tcl`);
+- input-port hold as sign-off reads it: the port budgets are referred to the register nearest the mean once the
+  wires are in (`runs/input_hold_reference.rst`);
 - the hand-off views (`make views`), the committed abstract and models (`views/`), and the read-back as the chip top
   would (`make check-integration`);
 - the own checks on the final build: four-state reset (0 unknown of 21,711 samples), SLVT share, utilization, MBIST
@@ -128,10 +136,13 @@ Closed:
   comes only at the end of a run, so an enable that leaks only in short idle gaps during traffic would not be seen.
 
 Open:
-- release 1.0.1: a clean-checkout `make signoff` that passes with every own check, and a `--release` run on its
-  build. The clean-checkout build of `17aa2f2` repeats exactly but misses input-port hold by 3.9 ps at FF and the
-  stitching share (3.43%). Without mirroring, detailed routing took 1 h 46 min and peaked at 44.9 to 45.9 GB of
-  the machine's 48, against 1 h 13 min and 41.7 GB;
+- release 1.0.1: `make signoff` at the commit that holds the fourth clean build's models and integration figures,
+  passing with every own check, and a `--release` run on that build. On the fourth build detailed routing took
+  1 h 41 min and peaked at 44.5 GB of the machine's 48 (release 1.0: 1 h 13 min, 41.7 GB);
+- a weakness of the port budgets: with both corners loaded the flow refers them to another register than
+  sign-off's one-corner sessions pick, and corrects only for the two registers' mean latencies. Their early
+  latencies can still differ: by 0.8 ps at FF on the third build's final database (`runs/input_hold_reference.rst`),
+  inside the ECO stage's 2 ps hold margin;
 - the slew margin still left one pin over the limit to the ECO stage on the build of `b7c116c`;
 - hold cells, global placement time and detailed-route memory: their causes are measured on the clean build and
   two fixes are tried up to global route (`runs/hold_cells_causes.rst`), none of them in the flow yet;
