@@ -108,6 +108,17 @@ The sign-off run on this build::
     FAIL  slack        84 of 85 items passed
             fail pending/*: nothing fails under the pending row pfc:slack: remove the row
 
+The run ended::
+
+    SIGNOFF FAIL pfc (not signed off): 27 passed; failed: slack, rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+and ``make signoff`` then ended with ``signoff: not signed off (sign-off run
+exit 1)`` and exit status 2, so the target fails on a failing verdict. Its
+integration figure check failed too, as it had to, since the committed figures
+were the earlier build's. Clocks, ir, routing, drc, lvs, power (90.67 mW),
+macros and every other check passed. The integration figures, the drop map and
+``runs/signoff.csv`` of this run are committed with the models.
+
 ``rebuilt`` fails because the committed models were the third build's; the
 abstract is equal. ``slack`` fails only on its pending row, which asked to be
 removed. The worst figures per mode, from the run's ``sta.tsv``:

@@ -51,8 +51,10 @@ the committed models were the earlier build's; the models, chain list and layout
 committed. Release 1.0.1 is declared once `make signoff` at the commit that holds that build's models and
 integration figures gives SIGNOFF PASS with every own check, followed by a `--release` run on that build.
 
-The integration figures (`doc/integration_figures.rst`, `doc/drop_map.png`) still come from the build of
-`17aa2f2` (VDD 1.11%, VSS 1.31%, 90.6 mW). The targets table below gives release 1.0's figures.
+The integration figures (`doc/integration_figures.rst`, `doc/drop_map.png`) and `runs/signoff.csv` come from
+that run (database `8b0c3078fa72`: VDD 1.08%, VSS 1.32%, 90.7 mW). It ended
+`SIGNOFF FAIL pfc (not signed off): 27 passed; failed: slack, rebuilt`, slack only on its pending row, and `make
+signoff` exited 2. The targets table below gives release 1.0's figures.
 
 ## Targets and measured results
 
