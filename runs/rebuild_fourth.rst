@@ -157,3 +157,22 @@ cells (0.59%), four-state reset (0 unknown of 21,711 samples), scan shift
 through all 16 chains (17,729 flops), MBIST (23,758 cycles), throughput (1,981
 lookups per 1,000 cycles), the chain check, the views and their read-back at
 both corners.
+
+Sign-off at the commit that holds this build's views
+----------------------------------------------------
+
+``make signoff`` then ran in a fresh clone of ``26ca9a4``, which holds this
+build's models, chain list, integration figures, drop map and
+``runs/signoff.csv`` and an empty pending list, with its flow files equal to
+``bef8e14``'s. Its build folder was a copy of this build's ``flow`` and
+``views`` folders; ``make -q final views`` found nothing to rebuild, and make
+rebuilt nothing. The sign-off run took 1 h 19 min and ended::
+
+    SIGNOFF PASS pfc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with ``rebuilt`` and ``slack`` (84 of 84 items) passing, the figures of the run
+above, and ``make signoff`` exited 0. Every own check passed beside it:
+utilization, SLVT, four-state reset, scan shift, MBIST, throughput, the chain
+check (2.93%), the views, the read-back at both corners and the integration
+figures against the run. The ``--release`` run on this build has not been
+made, so release 1.0.1 is not declared yet.

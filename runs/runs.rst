@@ -207,3 +207,12 @@ macros.
      - 0 router markers
      - utilization 53.10%
      - rebuild_fourth.rst
+   * - ``make signoff`` in a fresh clone of ``26ca9a4`` on a copy of the fourth clean build
+     - Sign-off
+     - +5.2 ps (sign-off, SS)
+     - 0 ps
+     - +2.1 ps FF, +6.3 ps TT (sign-off)
+     - not read
+     - 0 router markers
+     - SIGNOFF PASS, 29 passed; every own check passes
+     - rebuild_fourth.rst

@@ -48,8 +48,10 @@ share (3.43%). Both causes were found and removed at `bef8e14`:
 every mode and corner (setup +5.2 ps at SS, hold +2.1 ps at FF and +6.3 ps at TT) and the stitching share (2.93%),
 with every own check passing (`runs/rebuild_fourth.rst`). Its sign-off failed `rebuilt`, as it had to, since
 the committed models were the earlier build's; the models, chain list and layout picture of that build are now
-committed. Release 1.0.1 is declared once `make signoff` at the commit that holds that build's models and
-integration figures gives SIGNOFF PASS with every own check, followed by a `--release` run on that build.
+committed. `make signoff` in a fresh clone of `26ca9a4`, which holds them, on a copy of that build (make rebuilt
+nothing) then ended `SIGNOFF PASS pfc: 29 passed; not applicable: frozen, antenna, levels, faults, record`, with
+every own check passing and make exiting 0. Release 1.0.1 is declared once `signoff run signoff/pfc.toml --release`
+on that build passes too; it has not been run yet.
 
 The integration figures (`doc/integration_figures.rst`, `doc/drop_map.png`) and `runs/signoff.csv` come from
 that run (database `8b0c3078fa72`: VDD 1.08%, VSS 1.32%, 90.7 mW). It ended
@@ -138,8 +140,8 @@ Closed:
   comes only at the end of a run, so an enable that leaks only in short idle gaps during traffic would not be seen.
 
 Open:
-- release 1.0.1: `make signoff` at the commit that holds the fourth clean build's models and integration figures,
-  passing with every own check, and a `--release` run on that build. On the fourth build detailed routing took
+- release 1.0.1: the `--release` run on the fourth clean build. `make signoff` at `26ca9a4` on that build passes
+  with every own check. On the fourth build detailed routing took
   1 h 41 min and peaked at 44.5 GB of the machine's 48 (release 1.0: 1 h 13 min, 41.7 GB);
 - a weakness of the port budgets: with both corners loaded the flow refers them to another register than
   sign-off's one-corner sessions pick, and corrects only for the two registers' mean latencies. Their early
