@@ -54,7 +54,7 @@ every own check passing and make exiting 0. Release 1.0.1 is declared once `sign
 on that build passes too; it has not been run yet.
 
 The integration figures (`doc/integration_figures.rst`, `doc/drop_map.png`) and `runs/signoff.csv` come from
-that run (database `8b0c3078fa72`: VDD 1.08%, VSS 1.32%, 90.7 mW). It ended
+the sign-off run of the clean build of `bef8e14` (database `8b0c3078fa72`: VDD 1.08%, VSS 1.32%, 90.7 mW). It ended
 `SIGNOFF FAIL pfc (not signed off): 27 passed; failed: slack, rebuilt`, slack only on its pending row, and `make
 signoff` exited 2. The targets table below gives release 1.0's figures.
 
