@@ -158,17 +158,26 @@ ci:
 # its cores. The run records its figures in runs/signoff.csv, which the record check holds
 # later runs to. The target fails when an own check fails, and when the run's verdict is
 # anything but SIGNOFF PASS: OPEN and PARTIAL exit 0 but are not signed off.
-signoff: final views
+# `make release` is the same target with the release bars in place of recording: its
+# sign-off run is `signoff run signoff/pfc.toml --release`, which also holds the figures to
+# runs/signoff.csv and the project to its locked files, and fails on any open item.
+SIGNOFF_ARGS := --record
+SIGNOFF_OUT := build/signoff/pfc
+release: SIGNOFF_ARGS := --release
+release: SIGNOFF_OUT := build/signoff/release
+
+.PHONY: release
+signoff release: final views
 	@mkdir -p $(LOGS)
-	@$(SIGNOFF) --record --out build/signoff/pfc > $(LOGS)/signoff_run.log 2>&1 & run=$$!; \
+	@$(SIGNOFF) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(LOGS)/$@_run.log 2>&1 & run=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 3 checks NETLIST=build/flow/6_final.v CHECK_DB=build/flow/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory -k check-scan check-views check-integration || status=1; \
 	wait $$run; run_status=$$?; \
-	tail -n 40 $(LOGS)/signoff_run.log; \
-	$(MAKE) --no-print-directory check-integration-figures || status=1; \
-	if [ $$run_status -ne 0 ] || ! tail -n 1 $(LOGS)/signoff_run.log | grep -q "^SIGNOFF PASS "; then \
-	  echo "signoff: not signed off (sign-off run exit $$run_status)"; status=1; \
+	tail -n 40 $(LOGS)/$@_run.log; \
+	$(MAKE) --no-print-directory check-integration-figures FIGURE_RUN=$(SIGNOFF_OUT) || status=1; \
+	if [ $$run_status -ne 0 ] || ! tail -n 1 $(LOGS)/$@_run.log | grep -q "^SIGNOFF PASS "; then \
+	  echo "$@: not signed off (sign-off run exit $$run_status)"; status=1; \
 	fi; \
 	exit $$status
 

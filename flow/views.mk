@@ -33,7 +33,7 @@ $(STAMPS)/7_views.$(VIEWS_KEY): $(STAMPS)/7_views_fast.$(VIEWS_KEY)
 	@touch $@
 
 # Sign-off compares the committed abstract and models with these.
-signoff: views
+signoff release: views
 
 # COMMITTED VIEWS
 # The abstract and the models of a new routed run are copied into views/ for the next commit.

@@ -82,7 +82,9 @@ Experiments on the clock-tree stage
 -----------------------------------
 
 Each started from the clean build's scan-stitched placement (``3_3_scan.odb``)
-with the flow of ``17aa2f2`` and one change, at 3 or 4 threads:
+with the flow of ``17aa2f2`` and one change, at 3 or 4 threads. The counts are
+the repair's own ``RSZ-0032`` lines, except in the last row, which gives the
+cells of the saved databases (see the correction below):
 
 .. list-table::
    :header-rows: 1
@@ -109,15 +111,28 @@ with the flow of ``17aa2f2`` and one change, at 3 or 4 threads:
      - -0.3 ps
    * - Reorder by skew, and the write-data gates delayed until their data
        pins hold 30 ps at FF
-     - 2,179
+     - 4,614
      - 12
-     - 1,052 + 22
+     - 1,135
      - -2.7 ps
 
 The last run used 34 BUFx4 cells ahead of the ten write-data gates, in four
 rounds, and left the write data at 19.6 ps or more at FF. Global route then
 read setup 0.0 ps at SS and hold 6.6 ps at FF, against +0.1 and +7.0 ps on
-the clean build. In all, 3,265 hold cells stood against 5,479.
+the clean build. In all, 5,761 hold cells stood against 5,479, so the change
+did not pay. The delayed gates clock the write-data registers late, and the
+hold misses move from the macro pins onto the data and scan inputs of those
+registers.
+
+Correction. This record first gave 2,179, 12 and 1,052 + 22 for that run, 3,265
+in all, taken from the repair's ``RSZ-0032`` lines. That line counts
+insertions, and where a miss needs more delay than one cell an insertion
+places several. The figures above are the hold cells counted by name in the
+run's saved databases (``4_2_cts_repair``, ``4_cts`` and
+``5_1_global_route``). In the runs without delayed gates the misses are
+small, and on the fourth clean build the line and the database agree (4,154
+at the tree). The databases of the other two trial rows are no longer on the
+machine, so their figures are the lines' and were not counted again.
 
 The reorder by skew charges 0.04 um per ps that a hop's capture clock comes
 more than 10 ps after its launch clock. It cut such hops only from 1,818 to
