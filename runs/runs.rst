@@ -175,7 +175,7 @@ macros.
      - Global route (experiments)
      - 0.0 ps (flow, SS, best experiment)
      - 0 ps
-     - +6.6 ps FF (flow); hold cells 2,179 at the tree, 12 in shift, 1,052 + 22 at global route
+     - +6.6 ps FF (flow); hold cells 4,614 at the tree, 12 in shift, 1,135 at global route (write-data delay; database count, corrected from the repair's 3,265)
      - not read
      - not run
      - not judged
@@ -216,3 +216,21 @@ macros.
      - 0 router markers
      - SIGNOFF PASS, 29 passed; every own check passes
      - rebuild_fourth.rst
+   * - Tree-stage trials: SRAM branch aim and a charge for far chain hops, to global route
+     - Global route (trials, one thread)
+     - +0.1 ps (flow, SS, VM)
+     - 0 ps
+     - +7.0 ps FF (flow); hold cells 2,489 at the tree, 27 in shift, 440 at global route (2,956; clean build 5,526)
+     - not read
+     - not run
+     - stitching half-perimeter 28,183 um against 27,583
+     - hold_cells_tree.rst
+   * - ``make release`` in a fresh clone of ``4dd50df``, then at ``e77497c`` on that build
+     - Routed, filled GDS; views; sign-off with the release bars
+     - +5.2 ps (sign-off, SS)
+     - 0 ps
+     - +2.1 ps FF, +6.3 ps TT (sign-off); hold cells 4,154 at the tree, 38 in shift, 1,334 at global route
+     - not read
+     - 0 router markers
+     - SIGNOFF PASS, 30 passed, every own check passes; databases equal to the fourth clean build
+     - release_1_0_1.rst
