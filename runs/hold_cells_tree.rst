@@ -7,7 +7,10 @@ equal to that of the fourth clean build) and runs the tree, its repair, the
 shift-mode hold stage and the route stage up to its global-route database
 (``5_1_global_route.odb``), with changes to the flow of ``4dd50df``, on one
 thread. The clean build is the ``make release`` build of ``4dd50df``
-(``release_1_0_1.rst``). None of these changes is in the flow yet. Hold cells are counted by
+(``release_1_0_1.rst``). None of these changes is in the flow yet. A control run on one thread with the
+flow's own settings (aim 35 ps, no far charge) gave the clean build's tree
+database byte for byte (``4_1_clock_tree.odb`` ``894ce6d0eed1``) and its 4,154
+hold cells, so the one-thread trials compare directly with the 12-thread build. Hold cells are counted by
 name (``hold*``) in each saved database; the input delay cells of the ports
 (1,219) and the scan-in buffers (8), which are HB cells too, are not counted.
 
