@@ -221,13 +221,37 @@ Timing is the flow's own estimate at global route.
      - 2,956
      - 28,183 um
      - +0.1 / +7.0 ps
+   * - VQ
+     - 120
+     - 0.5, 0.125, 0.75 at 4
+     - 26,912 um
+     - 4,110
+     - 2,645
+     - 28
+     - 466
+     - 3,139
+     - 27,962 um
+     - +0.2 / +7.0 ps
+   * - VP
+     - 120
+     - 0.5, 0.125, 1 at 5
+     - 26,918 um
+     - 2,462 (at level 5)
+     - 2,577
+     - 33
+     - 489
+     - 3,099
+     - 27,901 um
+     - +0.5 / +7.0 ps
 
 VM meets the aim of 3,000 hold cells in all, with 2,956 against 5,526, and
 timing at global route as good as the clean build's. Its stitching is 600 um
 longer. On the fourth clean build the routed stitching was 27,370 um, 2.93% of
 935,557 um; scaled by the half-perimeter ratio, VM's would be about
-27,970 um, 3.00% of the routed wire, at the limit. VL keeps a margin (about
-2.96%) and places 3,131 hold cells. Which of the two the next closure run
+27,970 um, 3.00% of the routed wire, at the limit. VP, which charges only
+hops that part five or more levels above the capture leaf, keeps a margin
+(about 27,690 um, 2.96%) and places 3,099 hold cells; VL and VQ place 3,131
+and 3,139 for about as much wire. Which of the two the next closure run
 takes, and whether the stitching share holds, is decided only by its routed
 database.
 
