@@ -14,73 +14,66 @@ and no script joins the timing of several levels.
 
 ![Routed block: placed cells by unit and the ten SRAM macros by function](runs/pfc_routed.png)
 
-**Release 1.0** is the design at commit `cede7af`. `signoff run signoff/pfc.toml --release` on its build ends
-`SIGNOFF PASS pfc: 30 passed; not applicable: frozen, antenna, levels, faults`, with the lock and record checks
-included (`runs/release_1_0.rst`). That build was made in steps at three commits: placement at `d45fd05`, routing
-at `2d7a396`, and the ECO stage, fill, GDS and views at `a1cb4fa` (`runs/closure_third.rst`). Release 1.0 is
-rebuilt by checking out `cede7af` and running `make signoff NUM_THREADS=12`, but that rebuild does not give the
-same block, as below.
+**Release 1.0.1** is the design at commit `e77497c`. `make release` in a fresh clone of `4dd50df`, with an empty
+build folder and the pinned 12 threads, built the block from RTL to GDS and its views, and its run of
+`signoff run signoff/pfc.toml -j 12 --release` ended `SIGNOFF PASS pfc: 30 passed; not applicable: frozen, antenna,
+levels, faults`, the lock and record checks included, with every own check passing. Its comparison of the
+integration figures failed only because the generated file named the run's output folder, so make exited 2; with
+the run named by its configuration (`e77497c`), `make release` on the same build ended `SIGNOFF PASS pfc: 30 passed; not applicable: frozen, antenna, levels, faults` again with every own check
+passing, the figure comparison included, and make exited 0
+(`runs/release_1_0_1.rst`). `make release` is `make signoff` with the release bars in place of recording, so the
+clean-checkout sign-off and the release run are one run on one build. Its databases equal those of
+the fourth clean build of `bef8e14` at every stage, detailed routing included (`runs/rebuild_fourth.rst`), and its
+abstract and models equal the committed ones. The figures below, the integration figures (`doc/integration_figures.rst`,
+`doc/drop_map.png`) and `runs/signoff.csv` come from that database (`8b0c3078fa72`).
 
-**A clean rebuild of release 1.0 fails.** `make signoff` in a fresh clone of `9840923` with an empty build folder
-and 12 threads ended `SIGNOFF FAIL pfc (not signed off): 26 passed; failed: electrical, rebuilt`
-(`runs/rebuild_first.rst`). Its block had 20 pins over the 0.32 ns slew limit at SS (worst 0.3369 ns), and its
-slow Liberty model differed from the committed one in 3,395 entries. Two causes were found and removed
-(`runs/route_repeat.rst`):
-- The detailed placer's mirroring step visits nets in the order of their addresses, so one input gave two
-  databases. No stage mirrors cells now, and OpenROAD runs with address randomization off. Two clean builds of
-  `b7c116c` then gave equal databases at every stage up to global route. A third clean build, of `17aa2f2`, then
-  gave the same databases at every stage, detailed routing included, and the committed views
-  (`runs/rebuild_third.rst`).
-- Global-route repair worked to 20% inside the slew limit, and extraction reads the slew of nets of 25 loads and
-  more up to 36% above the global-route estimate. Repair now works to 30% inside it, in both rounds. On the clean
-  build of `b7c116c` one pin was still over the limit on the flow's extraction and was repaired by the ECO stage.
+What changed from release 1.0:
+- the flow repeats at its pinned thread count: no stage runs OpenROAD's mirroring, which visits nets in the order of
+  their addresses; the flow's own pass (`flow/mirror.tcl`) flips cells by name after every legalization, and OpenROAD
+  runs with address randomization off (`runs/route_repeat.rst`, `runs/rebuild_third.rst`);
+- repair after global route works to 30% inside the slew limit, the gap measured between its estimate and
+  extraction; release 1.0 rebuilt from a clean checkout had 20 pins over the limit (`runs/rebuild_first.rst`);
+- the port budgets are referred to the register nearest the mean clock arrival once the wires are in, as sign-off
+  does (`runs/input_hold_reference.rst`);
+- `NUM_THREADS` defaults to 12; `make signoff` and `make release` fail unless every own check passes and the run ends
+  `SIGNOFF PASS`;
+- the integration notes' figures and the drop map are written from the build and its sign-off run and compared on
+  every `make signoff` (`make check-integration-figures`);
+- every bench run ends with 256 quiet cycles in which no macro may be enabled.
 
-**Release 1.0.1 is not declared.** The clean-checkout build of `17aa2f2` (`runs/rebuild_third.rst`) repeated the
-earlier build byte for byte but failed hold at three input-port endpoints (-3.9 ps at FF) and the scan-stitch
-share (3.43%). Both causes were found and removed at `bef8e14`:
-- the flow's ECO stage read the SDC before its extraction, so its port budgets counted from a register picked
-  on the timing without wires, 4.7 ps after the mean at FF; the flow now refers the budgets once the wires are
-  in, as sign-off does (`runs/input_hold_reference.rst`);
-- cells are mirrored again after each legalization, by the flow's own pass, which visits cells by name
-  (`flow/mirror.tcl`), so it repeats.
-
-`make signoff` in a fresh clone of `bef8e14`, with an empty build folder and 12 threads, then passed slack in
-every mode and corner (setup +5.2 ps at SS, hold +2.1 ps at FF and +6.3 ps at TT) and the stitching share (2.93%),
-with every own check passing (`runs/rebuild_fourth.rst`). Its sign-off failed `rebuilt`, as it had to, since
-the committed models were the earlier build's; the models, chain list and layout picture of that build are now
-committed. `make signoff` in a fresh clone of `26ca9a4`, which holds them, on a copy of that build (make rebuilt
-nothing) then ended `SIGNOFF PASS pfc: 29 passed; not applicable: frozen, antenna, levels, faults, record`, with
-every own check passing and make exiting 0. Release 1.0.1 is declared once `signoff run signoff/pfc.toml --release`
-on that build passes too; it has not been run yet.
-
-The integration figures (`doc/integration_figures.rst`, `doc/drop_map.png`) and `runs/signoff.csv` come from
-the sign-off run of the clean build of `bef8e14` (database `8b0c3078fa72`: VDD 1.08%, VSS 1.32%, 90.7 mW). It ended
-`SIGNOFF FAIL pfc (not signed off): 27 passed; failed: slack, rebuilt`, slack only on its pending row, and `make
-signoff` exited 2. The targets table below gives release 1.0's figures.
+**Release 1.0** is the design at commit `cede7af`, signed off with `signoff run --release` on a build made in steps
+at three commits (`runs/release_1_0.rst`, `runs/closure_third.rst`). To rebuild it, check out `cede7af` and run
+`make signoff NUM_THREADS=12`. That clean rebuild does not give the signed-off block: it ended
+`SIGNOFF FAIL pfc (not signed off): 26 passed; failed: electrical, rebuilt`, with 20 pins over the 0.32 ns slew limit
+at SS (worst 0.3369 ns) and a slow model that differed from the committed one in 3,395 entries
+(`runs/rebuild_first.rst`). Release 1.0.1 removes both causes.
 
 ## Targets and measured results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 909 ps, 30 ps setup uncertainty, 5% OCV, all modes at SS and FF | routed and extracted: setup +3.0 ps at SS in func, capture and bist (+155.8 ps in shift); hold +2.1 ps at FF in every mode. Both after the ECO stage: the flow's own extraction read setup -11.6 ps (35 endpoints) and hold -6.8 ps (7 endpoints, shift) before it | `runs/closure_third.rst`, `signoff run` slack |
-| Clock tree | clock-pin slew at most 60 ps at TT; port registers within 5% of the period of the mean | both pass: 36.8 ps of slew at TT; the worst port register, `head_key[42]`, 36.8 ps from the mean at SS against 45.45 ps (the register that was 74.2 ps early in the run before now hangs on a leaf) | `signoff run` clocks |
-| Slew, capacitance, fanout | Liberty limits, 0.32 ns slew | no pin over a limit; scan_out ports buffered | `signoff run` electrical |
-| Throughput, sustained workload | at least 1,800 lookups per 1,000 cycles | 1,978 on the RTL, 1,981 on the final netlist | `+test=sustained`; `make check-throughput` |
-| Lookup latency without contention | within 12 cycles, stale hits included | hit and miss 8, stale hit 11 | `+test=latency` |
-| Descriptor bus | exactly two cycles | two cycles | every bench run, and gatesim on the final netlist |
-| Memory BIST | passes in under 50,000 cycles on the routed netlist | 23,758 cycles through the TAP on the final netlist | `make check-mbist` |
-| Scan | 16 chains within ten flops, ordered by placement | 1,108 or 1,109 flops per chain, 3 lockup latches; shift simulation passes all 16 chains (17,729 flops) on the final netlist | `make check-scan`, `make check-scan-shift` |
-| Scan-stitch wire | at most 3% of routed wirelength | 2.95% (27,645 of 937,966 um); 3.01% in the run before | `make check-scan` |
-| Outline and utilization | 2:1 die, long side north to south, 52%; die at most 61,500 um2 | die 175.068 x 350.19 um (61,307 um2, 2.0003:1), core 174.204 x 345.87 um; 53.19% final, inside 52 +/- 2 | `make check-utilization` |
-| Hold cells | (16,007 three runs before) | 4,612 after the tree, 41 in shift, 1,491 at global route | `runs/closure_third.rst` |
-| SLVT share | at most 25% of cells | 545 of 92,052 cells (0.59%) | `make check-slvt` |
-| Size | about 50,000 placed cells, ten SRAM macros | 75,274 synthesized cells, 92,052 final cells (taps and fill not counted), ten macros | synthesis, `check-slvt` |
-| Power at peak | reported per macro (review finding DR-3) | 90.76 mW at TT on the `+test=peak` window, the macro group with the Liberty power of the ten macros plus 15.0 mW of `power.macro_mw` | `signoff run` power |
-| Static IR drop | 2.4% per rail at peak power (3% at 1.25 times peak) | VDD 1.11% (7.8 mV), VSS 1.29% (9.0 mV) | `signoff run` ir |
-| Routing | no router marker, M2 to M7 only | 0 markers after detailed route (936,990 um of wire, 1,033,447 vias); drc and lvs pass | `runs/closure_third.rst` |
-| Mutants | sign-off bar: 85% of 30 over all modules, 70% of 20 in control logic | passes: 29 of 30 and 20 of 20 at the release, 30 of 30 and 20 of 20 with the quiet-window check after it | `signoff run` mutants |
-| Coverage | sign-off bar: 90% of lines and branches | passes, and runs in CI (`make ci`) | `signoff run` coverage |
-| Hand-off views | LEF, Liberty per corner, read back by the chip top | committed in `views/`, equal to the rebuilt ones; two instances placed and timed, 0 failures | `signoff run` rebuilt, `make check-integration` |
+Release 1.0.1's figures come from its build (database `8b0c3078fa72`) and the sign-off and own checks of `make
+release` on it; release 1.0's from `runs/release_1_0.rst` and `runs/closure_third.rst`.
+
+| Target | Specification | Release 1.0.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| Core clock | 909 ps, 30 ps setup uncertainty, 5% OCV, all modes at SS and FF | routed and extracted: setup +5.2 ps at SS in func, capture and bist (+137.6 ps in shift); hold +2.1 ps at FF and +6.3 ps at TT in every mode | setup +3.0 ps at SS, hold +2.1 ps at FF | `signoff run` slack; `runs/rebuild_fourth.rst` |
+| Clock tree | clock-pin slew at most 60 ps at TT; port registers within 5% of the period of the mean | passes (44 of 44 items) | passes: 36.8 ps of slew, worst port register 36.8 ps from the mean against 45.45 ps | `signoff run` clocks |
+| Slew, capacitance, fanout | Liberty limits, 0.32 ns slew | no pin over a limit | no pin over a limit | `signoff run` electrical |
+| Throughput, sustained workload | at least 1,800 lookups per 1,000 cycles | 1,978 on the RTL, 1,981 on the final netlist | 1,978 and 1,981 | `+test=sustained`; `make check-throughput` |
+| Lookup latency without contention | within 12 cycles, stale hits included | hit and miss 8, stale hit 11 | the same | `+test=latency` |
+| Descriptor bus | exactly two cycles | two cycles | two cycles | every bench run, and gatesim on the final netlist |
+| Memory BIST | passes in under 50,000 cycles on the routed netlist | 23,758 cycles through the TAP on the final netlist | 23,758 | `make check-mbist` |
+| Scan | 16 chains within ten flops, ordered by placement | 1,108 or 1,109 flops per chain, 3 lockup latches; shift simulation passes all 16 chains (17,729 flops) | the same | `make check-scan`, `make check-scan-shift` |
+| Scan-stitch wire | at most 3% of routed wirelength | 2.93% (27,370 of 935,557 um) | 2.95% | `make check-scan` |
+| Outline and utilization | 2:1 die, long side north to south, 52%; die at most 61,500 um2 | die 175.068 x 350.19 um (61,307 um2, 2.0003:1), core 174.204 x 345.87 um; 53.10% | the same die; 53.19% | `make check-utilization` |
+| Hold cells | (16,007 three runs before release 1.0) | 4,154 after the tree, 38 in shift, 1,334 at global route (5,526) | 4,612, 41, 1,491 (6,144) | `runs/release_1_0_1.rst` |
+| SLVT share | at most 25% of cells | 541 of 91,471 cells (0.59%) | 545 of 92,052 (0.59%) | `make check-slvt` |
+| Size | about 50,000 placed cells, ten SRAM macros | 75,274 synthesized cells, 91,471 final cells (taps and fill not counted), ten macros | 75,274 and 92,052 | synthesis, `check-slvt` |
+| Power at peak | reported per macro (review finding DR-3) | 90.67 mW at TT on the `+test=peak` window | 90.76 mW | `signoff run` power |
+| Static IR drop | 2.4% per rail at peak power (3% at 1.25 times peak) | VDD 1.08% (7.5 mV), VSS 1.32% (9.2 mV) | VDD 1.11%, VSS 1.29% | `signoff run` ir; `doc/integration_figures.rst` |
+| Routing | no router marker, M2 to M7 only | 0 markers (934,582 um of wire, 1,028,845 vias); drc and lvs pass | 0 markers, 936,990 um | `signoff run` routing, drc, lvs |
+| Mutants | sign-off bar: 85% of 30 over all modules, 70% of 20 in control logic | passes | passes (29 of 30, 20 of 20) | `signoff run` mutants |
+| Coverage | sign-off bar: 90% of lines and branches | passes, and runs in CI (`make ci`) | passes | `signoff run` coverage |
+| Hand-off views | LEF, Liberty per corner, read back by the chip top | committed in `views/`, equal to the rebuilt ones; two instances placed and timed, 0 failures at both corners | the same | `signoff run` rebuilt, `make check-integration` |
 
 Figures from the SRAMs rest on their abstracts and typical-only timing and power models (derated by 10%) and are
 estimates. The macro group of the power check is the Liberty power of the ten macros (32.3 mW in the run of
@@ -137,26 +130,30 @@ Closed:
   Power). `signoff run --only lock,design,bench,coverage,mutants,gatesim` on the release build then passes, with
   30 of 30 mutants caught and none surviving. The other earlier survivor, the read-back guard
   (`!commit_request` in `take_readback`), is now set aside by the sign-off command's own rule. The quiet window
-  comes only at the end of a run, so an enable that leaks only in short idle gaps during traffic would not be seen.
+  comes only at the end of a run, so an enable that leaks only in short idle gaps during traffic would not be seen;
+- release 1.0.1: `make release` from a clean checkout of `4dd50df` ended SIGNOFF PASS on the `--release` run with
+  every own check passing, and at `e77497c` on the same build ended `SIGNOFF PASS pfc` with every own check passing and
+  make exiting 0 (`runs/release_1_0_1.rst`).
 
 Open:
-- release 1.0.1: the `--release` run on the fourth clean build. `make signoff` at `26ca9a4` on that build passes
-  with every own check. On the fourth build detailed routing took
-  1 h 41 min and peaked at 44.5 GB of the machine's 48 (release 1.0: 1 h 13 min, 41.7 GB);
+- hold cells: 5,526 in release 1.0.1 against the aim of 3,000. Two causes are measured and fixed in trial runs up to
+  global route, not yet in the flow (`runs/hold_cells_tree.rst`): SRAM branches aimed 120 ps ahead of their
+  registers in place of 35 take every write-data cell away, and a chain order that charges hops between distant
+  branches of the tree takes away a third of the chain-hop cells. Together they gave 2,956 hold cells at global
+  route, with setup +0.1 ps at SS; the stitching that they add (600 um) would put the share at about 3.00%, at its
+  limit, which only a routed run can decide. A charge on hops that part five or more levels above the capturing
+  leaf gave 3,099 hold cells with about 2.96%;
+- detailed-route memory: 45.0 GB at its peak in release 1.0.1's build, on a machine of 48 (1 h 06 min on this
+  machine). It grows by 33 GB in the first iteration and is not given back (`runs/hold_cells_causes.rst`). Whether
+  the allocator's per-thread heaps are the cause is not tested yet;
+- CI time: the repository's CI run of `b4f3b03` took 19.6 min (1,178 s); `.ci/run` measured in a fresh clone at
+  `4220d7d` on the earlier machine took 27 min 53 s; global placement is most of it (14.5 min at 12 threads in release 1.0.1's build).
+  It has not been measured by part again since;
 - a weakness of the port budgets: with both corners loaded the flow refers them to another register than
   sign-off's one-corner sessions pick, and corrects only for the two registers' mean latencies. Their early
   latencies can still differ: by 0.8 ps at FF on the third build's final database (`runs/input_hold_reference.rst`),
   inside the ECO stage's 2 ps hold margin;
-- the slew margin still left one pin over the limit to the ECO stage on the build of `b7c116c`;
-- hold cells, global placement time and detailed-route memory: their causes are measured on the clean build and
-  two fixes are tried up to global route (`runs/hold_cells_causes.rst`), none of them in the flow yet;
-- CI takes about 26 minutes against the aim of 20. `.ci/run` in a fresh clone with an empty build folder at
-  `4220d7d` took 27 min 53 s. Synthesis took 1.5 min, floorplan and power grid 2.3 min, and timing- and
-  routability-driven global placement 19.7 min. After that, `signoff run --early` took 4.1 min on 4 jobs, with the
-  flow checks (1.2 min) beside it. The function checks (4.8 min) run beside placement. The early check now gets
-  the cores that placement and the function checks leave free (11 of 15), and `make ci` on the same placement
-  then took 2.2 min for it. Global placement is the flow's own stage, and a faster setting would change the
-  placement that release 1.0 was signed off on, so it needs a new closure run.
+- the slew margin still left one pin over the limit to the ECO stage on the build of `b7c116c`.
 
 ## Running it
 
@@ -176,6 +173,7 @@ targets:
 | `make views` | the hand-off views: GDS, abstract LEF, Liberty model per corner, SDC of every mode, SPEF per corner, netlist, routed database, chain list |
 | `make update-views`, `picture` | copy the rebuilt abstract and models into `views/`; draw `runs/pfc_routed.png` from the final database |
 | `make signoff` | the whole flow and views, `signoff run --record` on every check, the project's own checks beside it, and the integration figures against the run |
+| `make release` | the same with `signoff run --release` in place of `--record`: the release bars, the lock check and the record check against `runs/signoff.csv` |
 | `make integration-figures`, `check-integration-figures`, `check-integration-figures-bad` | write `doc/integration_figures.rst` and `doc/drop_map.png` from the build and its sign-off run; compare them; the comparison on bad inputs |
 | `make checks` | four-state reset check, SLVT share, utilization, MBIST through the TAP, netlist throughput, scan shift through every chain |
 | `make checks-bad`, `check-floorplan-bad`, `check-scan-bad`, `check-views-bad`, `check-integration-bad` | the same checks on bad inputs from `tests/cases/`, which they must reject |
@@ -187,7 +185,8 @@ targets:
 was built with, because global placement and the tree give another database at another count, and a clean checkout
 must rebuild the signed-off one. CI sets 8, since it stops at global placement. Build output goes to `build/`.
 
-`make signoff` fails when an own check fails and when the sign-off run ends with anything but `SIGNOFF PASS`.
+`make signoff` and `make release` fail when an own check fails and when the sign-off run ends with anything but
+`SIGNOFF PASS`.
 
 ## Tools
 
