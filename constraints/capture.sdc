@@ -12,7 +12,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test mode is on: each reset input drives its domain directly and the clock gates take
 # scan_en as their test enable. The TAP register holds test_mode on its inverted output.
 set_case_analysis 0 [get_pins u_tap.test_mode_reg/QN]
-# Capture cycles run at speed with the scan enable low.
+# Capture cycles run at speed with the scan enable low. Each capture pulses one clock.
 set_case_analysis 0 [get_ports scan_en]
 
 # ON-CHIP VARIATION
@@ -25,7 +25,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
 
 # CLOCK CROSSINGS
-# The crossings are those of functional operation, with the same bounds.
+# A capture pulses one clock alone, so a path from another clock carries a value set by the
+# last shift edge and held through the capture. These paths are not at speed. They keep the
+# bounds of functional operation, and their hold is cut because the launching clock does
+# not pulse in that capture.
 # Ring to core: held command register behind a synchronized request.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -27,7 +27,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
 
 # SCAN PORTS
-# The tester drives scan_en and scan_in and strobes scan_out at 2 ns of the shift period.
+# The tester drives scan_en and scan_in 2 ns after the rising edge and strobes scan_out
+# 2 ns before the next one.
 set scan_port_delay 2000
 
 # LOCKUP LATCHES

@@ -228,22 +228,38 @@ module pfc_bist #(
   assign mem_busy = bist_sel;
 
   // RESULTS
+  // The TAP synchronizes done, fail and the map bit by bit, so fail and the map are loaded
+  // early in the closing clear and only done changes at finish. The last check of the march
+  // reaches the sticky fail bits by the third address of the clear.
+  localparam logic [7:0] FAIL_LOAD_ADDRESS = 8'd4;
+
+  logic load_fail;
+
+  assign load_fail = ran_march && (phase == CLEAR) && (address == FAIL_LOAD_ADDRESS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_fail <= 1'b0;
+      fail_map <= '0;
+    end else if (start_edge) begin
+      bist_fail <= 1'b0;
+      fail_map <= '0;
+    end else if (load_fail) begin
+      bist_fail <= |fail;
+      fail_map <= fail;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_done <= 1'b0;
       bist_done <= 1'b0;
-      bist_fail <= 1'b0;
-      fail_map <= '0;
     end else if (start_edge) begin
       bist_done <= 1'b0;
-      bist_fail <= 1'b0;
-      fail_map <= '0;
     end else if (finish) begin
       init_done <= 1'b1;
       if (ran_march) begin
         bist_done <= 1'b1;
-        bist_fail <= |fail;
-        fail_map <= fail;
       end
     end
   end

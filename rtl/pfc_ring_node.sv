@@ -176,8 +176,8 @@ module pfc_ring_node (
   end
 
   // READ RESULT
-  // A write never disturbs a held read result, so a master may interleave writes with
-  // the retries of one read.
+  // A write that is taken releases a held result. A repeat of a read can arrive after its
+  // done and launch the read again, and that result must not outlive a later write.
   logic read_returns;
 
   assign read_returns = cross_req && cross_ack_ring && !cross_write;
@@ -189,7 +189,7 @@ module pfc_ring_node (
     end else if (read_returns) begin
       result_valid <= 1'b1;
       result_addr <= cross_addr;
-    end else if (for_node && (frame_op == OP_READ) && (take_result || launch)) begin
+    end else if (for_node && (take_result || launch)) begin
       result_valid <= 1'b0;
     end
   end
