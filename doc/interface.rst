@@ -96,7 +96,8 @@ Lookup and result ports
      - out
      - 1
      - clk
-     - The two-entry input skid has room. It reflects nothing else.
+     - The two-entry input skid has room, outside reset, initialization and
+       BIST
    * - ``lkpN_key``
      - in
      - 320
@@ -300,10 +301,10 @@ Lookups
 =======
 
 A lookup is accepted at an edge at which ``lkpN_valid`` and ``lkpN_ready`` are
-both high. ``lkpN_ready`` only says that the input skid has room. When the
-dispatcher cannot place a hashed lookup, because the queue of its bank or the
-reorder buffer of its port is full, the hash stages stall and the skid fills,
-and ``lkpN_ready`` falls. No accepted lookup is lost or repeated.
+both high. Outside reset, initialization and BIST, ``lkpN_ready`` only says
+that the input skid has room. When the dispatcher cannot place a hashed
+lookup, because the queue of its bank or the reorder buffer of its port is
+full, the hash stages stall and the skid fills, and ``lkpN_ready`` falls. No accepted lookup is lost or repeated.
 
 Every accepted lookup returns exactly one result on its own port. Each port
 returns its results in the order in which it accepted the lookups. There is no
@@ -486,11 +487,15 @@ at *g* + 4 at the earliest, and the bucket is locked from *g* to that write.
 A lookup of the same bucket that waits behind the fill is granted at *g* + 5
 at the earliest and sees the new entry.
 
-The fill unit holds one fill at a time, so fills take effect in the order in
-which they were accepted. An accepted fill is written after a bounded wait
-under any lookup traffic, because it is guaranteed one matrix read in every
-16 cycles and its bank grants the fill ahead of lookups at least once in 16
-cycles. The longest fill in the cycle model, from acceptance to the write
+The fill unit holds two fills, one taken at the port and one that reads the
+matrix and then waits to be handed to its bank. The next fill is accepted as
+soon as the one ahead has moved on to its matrix read, so a fill's matrix read
+can come after the next fill has been accepted. Fills read the matrix and
+reach their banks in the order in which they were accepted, and the fills of
+one bank take effect in that order. An accepted fill is written after a
+bounded wait under any lookup traffic, because it is guaranteed one matrix
+read in every 16 cycles and its bank grants the fill ahead of lookups at least
+once in 16 cycles. The longest fill in the cycle model, from acceptance to the write
 grant, is 36 cycles at 4 banks. The worst case is estimated at 100 to 160
 cycles and is not proven.
 
@@ -712,7 +717,8 @@ applies gives the response.
    * - Write
      - Otherwise
      - done
-     - command sent to the clk domain, expected + 1
+     - command sent to the clk domain, expected + 1, held read result
+       released
    * - Read
      - Address not a readable register
      - error
@@ -740,8 +746,10 @@ The master follows these rules:
 - It sends writes in order and, after a retry, resends from the first retried
   write, with the same sequence numbers.
 - It sends a read and repeats the same read until it is answered with done or
-  error. It collects each read before it sends the next command to this node,
-  because a new read replaces a held result and either reset releases it.
+  error. Repeats may be sent before earlier frames of the read have come back.
+  It collects each read before it sends the next command to this node,
+  because a new read or a write that the node takes releases a held result,
+  and so does either reset.
 - After ``ring_rst_n`` it sends a set-sequence frame, then repeats its matrix
   writes and the advance, because a command that was in the crossing at the
   reset may have been applied or lost.
@@ -772,8 +780,9 @@ Registers
    * - 0x008
      - ``MATRIX_COMMIT``
      - W
-     - ``data[7:0]`` is the row ``{src, dst[6]}``. Writes the staged row to both
-       matrix copies at once. The staged row keeps its value.
+     - ``data[7:0]`` is the row ``{src, dst[6]}``. Bits [31:8] are ignored.
+       Writes the staged row to both matrix copies at once. The staged row
+       keeps its value.
    * - 0x009
      - ``EPOCH_ADVANCE``
      - W
@@ -897,8 +906,9 @@ outstanding, no ring command in the crossing and no sweep running. While the
 engine owns the macros, ``lkpN_ready`` and ``fill_ready`` are low and ring
 writes are retried. Moving to another instruction does not stop a run, and loading ``MBIST``
 again starts a new one. After a
-run every entry is invalid and every verdict is 0, and the test protocol
-applies ``rst_n`` before functional traffic.
+run every entry is invalid and every verdict is 0, while the epoch, the staged
+row and ``PARITY_ERRORS`` keep their values. The test protocol applies
+``rst_n`` before functional traffic.
 
 Scan and test mode
 ------------------

@@ -223,10 +223,12 @@ epoch.
 Fill unit
 ---------
 
-The fill unit holds one fill. Its matrix read is granted only when the fill
-storage of the target bank is free, and it reserves that storage from the
-grant. The bank then reads the bucket, chooses the way and writes the entry as
-described in the interface document.
+The fill unit holds two fills, one in its input register and one that reads
+the matrix and then waits until the fill storage of its bank is free. The
+matrix read does not wait for that storage, and the next fill is accepted as
+soon as the one ahead has moved on to its matrix read. The bank then reads the
+bucket, chooses the way and writes the entry as described in the interface
+document.
 
 Counted from the bank grant of the fill read (edge *g*):
 
@@ -447,9 +449,10 @@ Crossings
 - Initialization done and memory busy reach the ring node through
   ``pfc_sync``.
 - The BIST start level from the TAP is synchronized into ``clk``. The result
-  (done, fail, map) is synchronized into ``tck`` bit by bit. The fail bits
-  settle during the closing clear pass, 256 cycles before ``done`` rises, so a
-  capture that shows ``done`` = 1 also shows the final map.
+  (done, fail, map) is synchronized into ``tck`` bit by bit. ``fail`` and the
+  map are loaded early in the closing clear and do not change in the 253
+  cycles before ``done`` rises, so a capture that shows ``done`` = 1 also
+  shows the final map.
 - Test mode is static during test.
 
 Timing budgets

@@ -136,99 +136,99 @@ with the list, so the list governs where the two differ.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1104
+     - 1109
      - 0
-     - ``clk`` 1104
+     - ``clk`` 1109
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1104
+     - 1108
      - 0
-     - ``clk`` 1104
+     - ``clk`` 1108
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1104
-     - 3
-     - ``clk`` 19, ``ring_clk`` 167, ``tck`` 68, ``clk`` 850
+     - 1108
+     - 0
+     - ``clk`` 1108
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1104
+     - 1108
      - 0
-     - ``clk`` 1104
+     - ``clk`` 1108
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 1104
+     - 1108
      - 0
-     - ``clk`` 1104
+     - ``clk`` 1108
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 1103
+     - 1108
      - 0
-     - ``clk`` 1103
+     - ``clk`` 1108
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 1103
+     - 1108
      - 0
-     - ``clk`` 1103
+     - ``clk`` 1108
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 1103
+     - 1108
      - 0
-     - ``clk`` 1103
+     - ``clk`` 1108
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
-     - 1103
+     - 1108
      - 0
-     - ``clk`` 1103
+     - ``clk`` 1108
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
-     - 1103
+     - 1108
      - 0
-     - ``clk`` 1103
+     - ``clk`` 1108
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
-     - 1103
-     - 0
-     - ``clk`` 1103
+     - 1108
+     - 3
+     - ``clk`` 3, ``ring_clk`` 167, ``tck`` 68, ``clk`` 870
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
-     - 1103
+     - 1108
      - 0
-     - ``clk`` 1103
+     - ``clk`` 1108
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
-     - 1103
+     - 1108
      - 0
-     - ``clk`` 1103
+     - ``clk`` 1108
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
-     - 1103
+     - 1108
      - 0
-     - ``clk`` 1103
+     - ``clk`` 1108
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
-     - 1103
+     - 1108
      - 0
-     - ``clk`` 1103
+     - ``clk`` 1108
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
-     - 1103
+     - 1108
      - 0
-     - ``clk`` 1103
+     - ``clk`` 1108
 
 A load takes as many shift cycles as the longest chain has flops.
 
@@ -249,18 +249,22 @@ Shift and capture
      - 10 ns
      - 10 ns
      - 1
-     - ``scan_in`` and ``scan_en`` driven, ``scan_out`` strobed, 2 ns after
-       the rising edge
+     - ``scan_in`` and ``scan_en`` driven 2 ns after the rising edge,
+       ``scan_out`` strobed 2 ns before the next rising edge
    * - Capture
-     - 909 ps
-     - 5 ns
-     - 20 ns
+     - 909 ps or still
+     - 5 ns or still
+     - 20 ns or still
      - 0
-     - Functional inputs held by the pattern
+     - One clock pulses, the other two stay still. Functional inputs held by
+       the pattern.
 
 In shift the three clocks come from one generator with the same waveform, so
-the chain segments between clocks are timed as one clock. Capture runs at the
-functional periods.
+the chain segments between clocks are timed as one clock. In capture a
+register fed from another clock captures the value left by the last shift
+edge, so such paths are not tested at speed. The capture constraints keep
+their functional bound of 909 ps and cut their hold, because the launching
+clock does not pulse in that capture.
 
 To run scan:
 
@@ -338,8 +342,8 @@ cycles from its start to ``done``. The TAP starts it and reads the result.
      - ``u_walker.u_mem.memory.u_sram.u_macro``
 
 ``fail`` and the map are valid in any capture that shows ``done`` at 1,
-because the fail bits settle during the closing clear, 256 cycles before
-``done`` rises.
+because they are loaded early in the closing clear and do not change in the
+253 ``clk`` cycles before ``done`` rises.
 
 The start is a level that stays high while ``MBIST`` is the current
 instruction, and the engine starts on its rising edge. Loading ``MBIST`` again
@@ -361,11 +365,11 @@ simulate the routed netlist with the kit's cell models.
      - What it runs
      - Result
    * - ``make check-scan-shift``
-     - ``SCAN_MODE`` through the TAP, then 1,360 shift cycles at 10 ns on all
+     - ``SCAN_MODE`` through the TAP, then 1,365 shift cycles at 10 ns on all
        16 chains with a random pattern per chain. Every ``scan_out`` is
        compared with the listed length and polarity, and every flop and latch
        is probed for its listed position.
-     - Pass on the routed netlist, 16 chains, 17,653 flops
+     - Pass on the routed netlist, 16 chains, 17,729 flops
    * - ``make check-scan-shift-bad``
      - The same on a netlist in which flops 100 and 400 of chain 0 swap their
        scan inputs

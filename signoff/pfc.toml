@@ -59,8 +59,8 @@ reason = "DLLx1 lockup latches where a chain passes from one clock domain to ano
 
 # CROSSINGS
 # The functional and BIST modes use the reset synchronisers. In capture, test_mode bypasses
-# them and the tester steps every input with the capture clock, so that mode has entries
-# of its own, which come first there.
+# them and each capture pulses one clock while the other two stay still, so that mode has
+# entries of its own, which come first there.
 
 [[crossing]]
 scheme = "other"
@@ -72,7 +72,7 @@ reason = "in capture test_mode bypasses the reset synchronisers, and the tester 
 scheme = "other"
 modes = ["capture"]
 from = ["u_ring_node.cross_addr[*]_reg", "u_ring_node.cross_write_reg", "u_ring_node.cross_data[*]_reg", "u_ring_regs.cross_rdata[*]_reg", "u_ring_node.cross_req_reg", "u_ring_regs.cross_ack_reg", "u_bist.*_reg", "u_bist.fail_map[*]_reg", "u_tap.mbist_start_reg"]
-reason = "in capture every clock pulses once per pattern from one tester generator, so a crossing is a single-cycle path that the capture constraints time"
+reason = "each capture pulses one clock while the other two stay still, so a register fed from another clock captures the value left by the last shift edge; these paths are not at speed, and the capture constraints keep their functional bound of 909 ps and cut their hold because the launching clock does not pulse in that capture"
 
 [[crossing]]
 scheme = "reset"
@@ -94,7 +94,7 @@ reason = "trst_n is the asynchronous TAP reset of IEEE 1149.1, which clears the 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bist.bist_done_reg", "u_bist.bist_fail_reg", "u_bist.bist_sel_reg", "u_bist.fail_map[*]_reg", "u_bist.init_done_reg", "u_ring_node.cross_req_reg", "u_ring_regs.cross_ack_reg", "u_tap.mbist_start_reg"]
-reason = "level status and the request and acknowledge of the ring access handshake, each through a two-stage synchroniser; the BIST status is stable whenever it is read"
+reason = "level status and the request and acknowledge of the ring access handshake, each through a two-stage synchroniser; fail and the map are loaded 253 clk cycles before done rises and then hold until the next start or rst_n, so a capture that shows done also shows the final map"
 
 [[crossing]]
 scheme = "qualified"
