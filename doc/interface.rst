@@ -304,7 +304,8 @@ A lookup is accepted at an edge at which ``lkpN_valid`` and ``lkpN_ready`` are
 both high. Outside reset, initialization and BIST, ``lkpN_ready`` only says
 that the input skid has room. When the dispatcher cannot place a hashed
 lookup, because the queue of its bank or the reorder buffer of its port is
-full, the hash stages stall and the skid fills, and ``lkpN_ready`` falls. No accepted lookup is lost or repeated.
+full, the hash stages stall and the skid fills, and ``lkpN_ready`` falls. No
+accepted lookup is lost or repeated.
 
 Every accepted lookup returns exactly one result on its own port. Each port
 returns its results in the order in which it accepted the lookups. There is no
@@ -495,8 +496,8 @@ reach their banks in the order in which they were accepted, and the fills of
 one bank take effect in that order. An accepted fill is written after a
 bounded wait under any lookup traffic, because it is guaranteed one matrix
 read in every 16 cycles and its bank grants the fill ahead of lookups at least
-once in 16 cycles. The longest fill in the cycle model, from acceptance to the write
-grant, is 36 cycles at 4 banks. The worst case is estimated at 100 to 160
+once in 16 cycles. The longest fill in the cycle model, from acceptance to the
+write grant, is 36 cycles at 4 banks. The worst case is estimated at 100 to 160
 cycles and is not proven.
 
 A fill whose ``fill_index[10:8]`` is ``NUM_BANKS`` or more is accepted and
