@@ -62,8 +62,8 @@ First review
      - ``+test=peak`` produces the peak activity and is the power workload.
        The limits add 0.9 and 3.9 mW to the macros' own 3.1 mW, so each counts
        4 or 7 mW.
-     - Sign-off power and IR checks on ``+test=peak`` (two lookups and a fill
-       every cycle, walker sweeping, descriptor bus with random data), with the
+     - Sign-off power and IR checks on ``+test=peak`` (a stale hit and a miss
+       every cycle during a sweep, descriptor bus toggling at 50%), with the
        per-macro figures quoted in the run record.
    * - DR-4
      - Ready for edge *t* is a flop set at *t* - 1, before the bank is known.

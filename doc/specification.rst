@@ -738,6 +738,22 @@ add 0.9 and 3.9 mW per macro to reach those figures. The testbench run
 The cell power is measured from that run at sign-off. It is not estimated
 here.
 
+The peak run fills 3,840 flows and advances the epoch. While the walker
+sweeps the table from bucket 0 up with its own copy, each port alternates an
+old flow from the top buckets down, which is a stale hit and reads the lookup
+copy, with a miss, and both ports step through the banks. The descriptor bus
+carries new random data in every cycle. The window of 1,500 cycles ends before
+the lookups reach the buckets that the walker has refreshed. The run fails
+unless, over the window, the stale results show a lookup-copy read in at
+least 95% of the cycles, the lookups reach 95% of two per cycle, the sweep
+runs throughout and the descriptor bus toggles at 50%.
+
+A matrix read in every cycle together with two lookups per cycle is not
+reached. A stale hit holds a kept word for at least seven cycles, so a
+standing backlog of stale reads at the matrix fills the four kept words of a
+bank and stops its lookup grants. With seed 1 the run counts a lookup-copy
+read in 97.0% of the window's cycles at 1.957 lookups per cycle.
+
 A macro's enable is asserted only in a cycle that reads or writes it. A block
 with no lookup or fill outstanding, the walker finished, no ring access in
 progress and BIST off enables no macro, and every testbench run ends by
@@ -999,8 +1015,9 @@ Testbench runs
    * - ``+test=sustained``
      - Throughput on the sustained workload, ``FIGURE lookups_per_kcycle``
    * - ``+test=peak``
-     - Peak power activity: two lookups and a fill every cycle, walker
-       sweeping, descriptor bus with random data
+     - Peak power activity: a stale hit and a miss every cycle during a
+       sweep, descriptor bus toggling at 50%, with the window's matrix reads,
+       lookups per cycle and toggle rate checked
    * - ``+test=latency``
      - Uncontended hit, miss and stale hit latency, hash vectors, both ports
        in one cycle

@@ -36,6 +36,7 @@ module pfc_tb;
 
   localparam int HIT_LATENCY = 8;
   localparam int STALE_LATENCY = 11;
+  localparam int STALE_READ_EDGE = 8;            // the lookup copy samples a stale read at this edge at the earliest
   localparam int LATENCY_BOUND = 12;
   localparam int INIT_MIN_CYCLES = 256;          // the clear pass writes all 256 addresses
   localparam int INIT_MAX_CYCLES = 300;
@@ -49,6 +50,11 @@ module pfc_tb;
   localparam int SWEEP_MARGIN_CYCLES = 200;      // advance crossing, last write-back and the STATUS poll
   localparam int QUIET_SETTLE_CYCLES = 16;       // SRAM input registers and the last ring access in clk
   localparam int QUIET_CYCLES = 256;
+  localparam int PEAK_FLOWS = 3840;              // 3.75 per bucket, so the walker copy stays busy
+  localparam int PEAK_BAND = 64;                 // buckets per band of the old-flow order
+  localparam int PEAK_RAMP_CYCLES = 150;
+  localparam int PEAK_WINDOW_CYCLES = 1500;      // ends before the lookups reach the buckets the walker has refreshed
+  localparam int PEAK_MIN_PCT = 95;
 
   localparam real CORE_RESET_NS = 20.0;
   localparam real RING_RESET_NS = 20.0;
@@ -491,6 +497,11 @@ module pfc_tb;
   int          stream_bank [2] = '{-1, -1};     // bank of the random keys of each port, -1 for any
   bit          fill_stream_on = 0;
   int          desc_valid_pct = 50;
+  bit          peak_stream = 0;
+  int          peak_queue [NUM_BANKS][$];       // old flows of each bank, top buckets first
+  int          peak_recent [NUM_BANKS][$];      // buckets of the last old flows sent to each bank
+  int          peak_bank [2] = '{0, NUM_BANKS / 2};
+  bit          peak_turn [2] = '{0, 1};
 
   function automatic void offer_lookup(int port, int flow, logic [319:0] key);
     offer_t offer;
@@ -518,8 +529,49 @@ module pfc_tb;
     fill_offers.push_back(offer);
   endfunction
 
+  function automatic bit peak_recent_bucket(int bank, logic [10:0] index);
+    foreach (peak_recent[bank][i])
+      if (peak_recent[bank][i] == int'(index[7:0]))
+        return 1;
+    return 0;
+  endfunction
+
+  // Each port alternates an old flow and a miss, a cycle apart from the other port, and both step through
+  // the banks, so every bank takes one of each in four cycles. An old flow in the bucket of one of the last
+  // four sent to its bank is passed over, because it would wait for that bucket's lock. Misses go to the
+  // top half, which the walker does not reach in the window, so none waits for the walker's lock.
+  function automatic void peak_next(int port);
+    int           bank;
+    int           pick;
+    int           id;
+    logic [319:0] key;
+    bank = peak_bank[port];
+    peak_bank[port] = (bank + 1) % NUM_BANKS;
+    peak_turn[port] = !peak_turn[port];
+    if (peak_turn[port] && peak_queue[bank].size() > 0) begin
+      pick = 0;
+      while (pick + 1 < peak_queue[bank].size() && pick < 8 && peak_recent_bucket(bank, flows[peak_queue[bank][pick]].index))
+        pick++;
+      id = peak_queue[bank][pick];
+      peak_queue[bank].delete(pick);
+      peak_recent[bank].push_back(int'(flows[id].index[7:0]));
+      if (peak_recent[bank].size() > 4)
+        void'(peak_recent[bank].pop_front());
+      offer_flow(port, id);
+    end else begin
+      key = key_for(bank, -1);
+      while (peak_recent_bucket(bank, key_index(key)) || !key_index(key)[7])
+        key = key_for(bank, -1);
+      offer_lookup(port, -1, key);
+    end
+  endfunction
+
   function automatic void stream_next(int port);
     int choice;
+    if (peak_stream) begin
+      peak_next(port);
+      return;
+    end
     choice = $urandom_range(99);
     if (choice < stream_fresh_pct && fresh.size() > 0)
       offer_flow(port, fresh.pop_front());
@@ -588,6 +640,17 @@ module pfc_tb;
   bit          desc_history_valid [4];
   logic [511:0] desc_history_data [4];
   longint      core_release_cycle = 0;
+  bit          peak_measure = 0;
+  bit          peak_logging = 0;
+  longint      peak_first = 0;
+  longint      peak_last = 0;
+  longint      peak_cycles = 0;
+  longint      peak_both = 0;
+  longint      peak_lookups = 0;
+  longint      peak_toggles = 0;
+  logic [511:0] peak_desc = '0;
+  longint      peak_read_first [$];            // earliest and latest edge of each stale matrix read
+  longint      peak_read_last [$];
 
   always @(negedge rst_n) core_flush_due = 1;
 
@@ -706,6 +769,10 @@ module pfc_tb;
           fail($sformatf("%s: stale verdict %0d, allowed mask %h", where, res_verdict[port], entry.stale_verdicts | flow_mask(id)));
         flows[id].stales++;
         flows[id].verdicts = flows[id].verdicts | (16'd1 << res_verdict[port]);
+        if (peak_logging) begin
+          peak_read_first.push_back(entry.accepted + STALE_READ_EDGE);
+          peak_read_last.push_back(cycle - 1 - (STALE_LATENCY - STALE_READ_EDGE));
+        end
       end else begin
         if (!allows(entry.verdicts | flows[id].verdicts, res_verdict[port]))
           fail($sformatf("%s: verdict %0d, allowed mask %h", where, res_verdict[port], entry.verdicts | flows[id].verdicts));
@@ -767,6 +834,7 @@ module pfc_tb;
   end
 
   function automatic void monitor_core();
+    int taken;
     if (core_closed && !core_flush_due && rst_n && cycle >= core_open_cycle)
       core_closed = 0;
 
@@ -784,6 +852,7 @@ module pfc_tb;
       end
     end
 
+    taken = 0;
     for (int port = 0; port < 2; port++) begin
       if (lkp_valid[port] && lkp_ready[port] === 1'b1 && !core_flush_due) begin
         if (core_closed || bist_closed)
@@ -792,12 +861,26 @@ module pfc_tb;
           pending[port].push_back(accept_lookup(port));
         last_progress_cycle = cycle;
         lookup_holding[port] = 0;
+        taken++;
       end
       if ((core_closed && !core_flush_due) || bist_closed) begin
         if (lkp_ready[port] !== 1'b0)
           fail($sformatf("lkp%0d_ready high while its logic is in reset or the memories are busy", port));
       end
     end
+
+    // peak window
+    if (peak_measure) begin
+      if (peak_cycles == 0)
+        peak_first = cycle;
+      peak_last = cycle;
+      peak_cycles++;
+      peak_lookups += taken;
+      if (taken == 2)
+        peak_both++;
+      peak_toggles += $countones(desc_out_data ^ peak_desc);
+    end
+    peak_desc = desc_out_data;
 
     if (fill_valid && fill_ready === 1'b1 && !core_flush_due) begin
       if (core_closed || bist_closed)
@@ -2674,29 +2757,77 @@ module pfc_tb;
     check_sample(64);
   endtask
 
+  // An advance makes the whole table old. The walker sweeps it from bucket 0 up, re-evaluating with its own
+  // copy, while the old flows are looked up from the top buckets down, so each stale hit reads the lookup
+  // copy. The window closes before the two meet.
   task automatic test_peak();
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    longint      reads;
+    real         both_pct;
+    real         lookup_pct;
+    real         read_pct;
+    real         toggle_pct;
+
     bring_up();
     program_policy(4);
-    fill_population(512, 4, 4);
+    fill_population(PEAK_FLOWS, 4, 4);
 
-    keeper_on = 1;
-    fork
-      epoch_keeper(600, 0);
-    join_none
-    desc_valid_pct = 50;
-    fill_gap_pct = 0;
-    fill_stream_on = 1;
-    stream_start(10, 40, 0);
-    wait_cycles(300);
+    desc_valid_pct = 100;
+    peak_stream = 1;
+    stream_start(0, 0, 0);
+    wait_cycles(100);
+    advance_epoch();
+
+    // old flows, in bands from the top buckets down and shuffled within a band
+    /*verilator unroll_disable*/
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      /*verilator unroll_disable*/
+      for (int band = 256 / PEAK_BAND - 1; band >= 0; band--) begin
+        int members [$];
+        members = population.find() with (int'(flows[item].index[10:8]) == bank &&
+                                          int'(flows[item].index[7:0]) / PEAK_BAND == band);
+        members.shuffle();
+        peak_queue[bank] = {peak_queue[bank], members};
+      end
+    end
+    peak_logging = 1;
+    read_status(status_before);
+
+    wait_cycles(PEAK_RAMP_CYCLES);
+    peak_measure = 1;
     $display("FIGURE peak_start_ns %0d", longint'($realtime));
-    wait_cycles(2500);
+    wait_cycles(PEAK_WINDOW_CYCLES);
+    peak_measure = 0;
     $display("FIGURE peak_end_ns %0d", longint'($realtime));
+    read_status(status_after);
+    peak_stream = 0;
     stream_on = 0;
-    fill_stream_on = 0;
-    keeper_on = 0;
     drain_lookups();
+    peak_logging = 0;
+
+    // stale reads whose whole possible span lies in the window, at most one per cycle
+    reads = 0;
+    foreach (peak_read_first[i])
+      if (peak_read_first[i] >= peak_first && peak_read_last[i] <= peak_last)
+        reads++;
+    both_pct = 100.0 * peak_both / peak_cycles;
+    lookup_pct = 100.0 * peak_lookups / (2.0 * peak_cycles);
+    read_pct = 100.0 * reads / peak_cycles;
+    toggle_pct = 100.0 * peak_toggles / (512.0 * peak_cycles);
+    $display("peak window: %0d cycles, lookup copy read in at least %0d (%0.1f%%), %0.3f lookups per cycle, both ports in %0d (%0.1f%%), descriptor toggle %0.1f%%",
+             peak_cycles, reads, read_pct, 2.0 * lookup_pct / 100.0, peak_both, both_pct, toggle_pct);
+    $display("peak window: STATUS %h before and %h after", status_before, status_after);
+    if (read_pct < PEAK_MIN_PCT)
+      fail($sformatf("peak window: lookup copy read in %0.1f%% of cycles, below %0d%%", read_pct, PEAK_MIN_PCT));
+    if (lookup_pct < PEAK_MIN_PCT)
+      fail($sformatf("peak window: %0.3f lookups per cycle, below %0d%% of two", 2.0 * lookup_pct / 100.0, PEAK_MIN_PCT));
+    if (!status_before[8] || !status_after[8] || status_after[7:0] != status_before[7:0])
+      fail($sformatf("peak window: the walker did not sweep through it (STATUS %h before, %h after)", status_before, status_after));
+    if (toggle_pct < 48.0 || toggle_pct > 52.0)
+      fail($sformatf("peak window: descriptor toggle %0.1f%%, expected 50%%", toggle_pct));
+
     settle_traffic();
-    wait_cycles(400);
     settle_epoch();
     check_sample(64);
   endtask
