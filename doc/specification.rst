@@ -1013,16 +1013,20 @@ Testbench runs
        a missing bank, parity error and its sweep
    * - ``+test=ring``
      - Sequence rule, retries, bad addresses, frames for other nodes, commit
-       and advance behind a busy crossing, advance merge, writes during
-       ``rst_n`` and initialization, ``ring_rst_n`` and set-sequence
+       and advance behind a busy crossing, advance merge, reads of ``STATUS``
+       and ``MATRIX_READ`` after an advance or a commit while late repeats of
+       an earlier read are on the ring, writes during ``rst_n`` and
+       initialization, ``ring_rst_n`` and set-sequence
    * - ``+test=reset``
      - Each reset alone at its minimum length in mid-traffic and in each cycle
        of a ring transfer, all three together, first access after each
        release
    * - ``+test=tap_bist``
      - IDCODE, BYPASS, ``trst_n`` with ``tck`` stopped, ``SCAN_MODE`` with
-       ``scan_en`` low, stuck bit and shorted bits in two macros, MBIST cycle
-       count, ports closed during MBIST, function after ``rst_n``
+       ``scan_en`` low, stuck bit and shorted bits in two macros, the BIST
+       status captured in every ``clk`` cycle before ``done`` rises (``clk``
+       slowed to one status scan per period), MBIST cycle count, ports closed
+       during MBIST, function after ``rst_n``
 
 The runs ``+test=reset``, ``+test=order``, ``+test=fill`` and ``+test=ring``
 are also run with a second seed.

@@ -52,7 +52,7 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%
 FAULT_CASES := $(MODEL_DIR)/../tests/cases/model_faults
 
 model-faults: | $(MODEL_BUILD)
-	for fault in stale_without_write_back highest_invalid_way advance_not_merged; do \
+	for fault in stale_without_write_back highest_invalid_way advance_not_merged write_keeps_read_result; do \
 	  ! $(PYTHON) $(MODEL_DIR)/pfc_model.py --self-test --fault $$fault > /dev/null || exit 1; \
 	done
 	! $(PYTHON) $(MODEL_DIR)/cycle_model.py --seeds 1 --window 4000 --queue-depth 1 > $(MODEL_BUILD)/cycle_model_fault.txt

@@ -323,6 +323,7 @@ class FlowCache:
             self.expected_sequence = (self.expected_sequence + 1) & 0xF
             if not self.register_write(address, data):
                 return STATUS_ERROR, data
+            self.held_read = None
             return STATUS_DONE, data
 
         if op == OP_READ:
@@ -516,6 +517,15 @@ def self_test(model_class):
     check.equal("response passes unchanged", cache.ring_node(done), done)
     check.equal("unknown read address", (cache.ring_node(make_frame(OP_READ, 0x100)) >> 62) & 3, STATUS_ERROR)
 
+    # a write that is taken releases a held read result
+    cache = model_class()
+    cache.ring_node(make_frame(OP_SET_SEQUENCE, 0, sequence=3))
+    cache.ring_node(make_frame(OP_READ, STATUS))
+    check.equal("advance taken while a read result is held", ring_write(cache, EPOCH_ADVANCE, 0, 3), STATUS_DONE)
+    first, second, status = ring_read(cache, STATUS)
+    check.equal("read after the advance is launched again", (first, second), (STATUS_RETRY, STATUS_DONE))
+    check.equal("read after the advance shows the new epoch", status & 0xFF, 1)
+
     # matrix read-back
     cache = model_class()
     row = int.from_bytes(bytes(range(32)), "little")
@@ -555,10 +565,20 @@ class AdvanceNotMerged(FlowCache):
         self.sweep_position = (0, 0)
 
 
+class WriteKeepsReadResult(FlowCache):
+    def ring_request(self, op, sequence, address, data, node_in_reset):
+        held = self.held_read
+        status, data = super().ring_request(op, sequence, address, data, node_in_reset)
+        if op == OP_WRITE:
+            self.held_read = held
+        return status, data
+
+
 FAULTS = {
     "stale_without_write_back": StaleWithoutWriteBack,
     "highest_invalid_way": HighestInvalidWay,
     "advance_not_merged": AdvanceNotMerged,
+    "write_keeps_read_result": WriteKeepsReadResult,
 }
 
 

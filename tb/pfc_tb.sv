@@ -41,8 +41,13 @@ module pfc_tb;
   localparam int INIT_MAX_CYCLES = 300;
   localparam int FILL_WRITE_CYCLES = 128;        // an accepted fill is written within this, whatever the traffic
   localparam int RING_TRIES = 80;
+  localparam int RING_LATE_FRAMES = 2;           // repeats a master further along the ring sends after a done reaches it
   localparam int MBIST_CYCLE_LIMIT = 50000;
   localparam int MBIST_WRITES = NUM_MACROS * 256 * (9 * 5 + 1);   // five writes per March C- pass, then the clear
+  localparam int MBIST_RUN_CYCLES = 23316;       // start edge to done
+  localparam int MBIST_STEADY_CYCLES = 253;      // fail and the map load this long before done rises
+  localparam int MBIST_WATCH_CYCLES = MBIST_STEADY_CYCLES + 32;
+  localparam int MBIST_SCAN_TCK = MBIST_BITS + 4; // one status scan from Select-DR back to Select-DR
   localparam int SYNC_EDGES = 2;                 // release delay of every reset synchronizer
   localparam int INIT_DONE_EDGE = 260;           // after a release of rst_n between clk edges
   localparam int SWEEP_CREDIT_CYCLES = 256 * 16; // one walker read in sixteen cycles for each bucket
@@ -137,9 +142,18 @@ module pfc_tb;
     clk_high_ns = clk_period_ns - clk_low_ns;
   end
 
+  // While clk_tck_half is set, each clk phase lasts that many tck periods and ends on a falling tck edge.
+  int   clk_tck_half = 0;
+
   always begin
-    #(clk_low_ns) clk = 1'b1;
-    #(clk_high_ns) clk = 1'b0;
+    #(clk_low_ns);
+    /*verilator unroll_disable*/
+    repeat (clk_tck_half) @(negedge tck);
+    clk = 1'b1;
+    #(clk_high_ns);
+    /*verilator unroll_disable*/
+    repeat (clk_tck_half) @(negedge tck);
+    clk = 1'b0;
   end
 
   // The seed also moves the phases of the asynchronous clocks.
@@ -2022,6 +2036,70 @@ module pfc_tb;
   endtask
 
   // RING
+  // Repeats of one read go out in consecutive ring cycles until the done comes back, and a few more
+  // follow, as from a master further along the ring. Those reach the node after the done and can
+  // launch the read again. The data of the done is returned.
+  task automatic ring_read_overrun(input logic [11:0] address, output logic [31:0] data);
+    ring_item_t  item;
+    int          ids [$];
+    int          done_index;
+    int          late;
+    int          waited;
+    logic [63:0] response;
+
+    while (ring_commands_done < ring_commands_issued || ring_queue.size() > 0)
+      @(posedge ring_clk);
+    done_index = -1;
+    late = 0;
+    data = '0;
+    while (late < RING_LATE_FRAMES && ids.size() < RING_TRIES) begin
+      @(posedge ring_clk);
+      /*verilator unroll_disable*/
+      foreach (ids[i]) begin
+        if (done_index < 0 && ring_responses.exists(ids[i]) && ring_responses[ids[i]][63:62] == RING_DONE)
+          done_index = i;
+      end
+      if (done_index >= 0)
+        late++;
+      item.frame = make_frame(RING_REQUEST, OP_READ, 4'd0, 4'($urandom), address, 32'($urandom));
+      item.id = ring_next_id;
+      ids.push_back(ring_next_id);
+      ring_next_id++;
+      ring_queue.push_back(item);
+    end
+
+    // every response, then exactly one done with retries after it
+    waited = 0;
+    while (!ring_responses.exists(ids[ids.size() - 1]) && waited <= 20) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    late = 0;
+    /*verilator unroll_disable*/
+    foreach (ids[i]) begin
+      if (!ring_responses.exists(ids[i])) begin
+        fail($sformatf("repeat %0d of the read of %h got no response", i, address));
+        continue;
+      end
+      response = ring_responses[ids[i]];
+      ring_responses.delete(ids[i]);
+      if (i == done_index) begin
+        data = response[31:0];
+      end else if (response[63:62] != RING_RETRY) begin
+        fail($sformatf("repeat %0d of the read of %h returned status %0d, the done was repeat %0d",
+                       i, address, response[63:62], done_index));
+      end else begin
+        ring_retries++;
+        if (done_index >= 0 && i > done_index)
+          late++;
+      end
+    end
+    if (done_index < 0)
+      fail($sformatf("read of %h never completed in %0d repeats", address, ids.size()));
+    else if (late == 0)
+      fail($sformatf("no repeat of the read of %h reached the node after its done", address));
+  endtask
+
   task automatic test_ring();
     logic [63:0]  response;
     logic [63:0]  frames [$];
@@ -2031,6 +2109,9 @@ module pfc_tb;
     int           flow_ids [$];
     int           base_epoch;
     logic [3:0]   sequence_start;
+    logic [11:0]  lane_address;
+    logic [255:0] expected_row;
+    logic [31:0]  data;
 
     bring_up(0);
 
@@ -2062,7 +2143,7 @@ module pfc_tb;
       fail($sformatf("reserved op returned status %0d", response[63:62]));
     ring_set_sequence(4'($urandom));
 
-    // a write between the retries of one read leaves the held result for that read
+    // a write taken between the retries of one read releases the held result
     ring_exchange(make_frame(RING_REQUEST, OP_READ, 4'd0, 4'($urandom), REG_PARITY_ERRORS, 32'($urandom)), response);
     if (response[63:62] != RING_RETRY)
       fail($sformatf("first read of PARITY_ERRORS returned status %0d", response[63:62]));
@@ -2070,8 +2151,23 @@ module pfc_tb;
     repeat (20) @(posedge ring_clk);
     ring_write(REG_MATRIX_DATA + 12'd5, 32'($urandom));
     ring_exchange(make_frame(RING_REQUEST, OP_READ, 4'd0, 4'($urandom), REG_PARITY_ERRORS, 32'($urandom)), response);
-    if (response[63:62] != RING_DONE || response[31:0] !== 32'd0)
-      fail($sformatf("read of PARITY_ERRORS after a write returned %h, expected done with the held result 0", response));
+    if (response[63:62] != RING_RETRY)
+      fail($sformatf("read of PARITY_ERRORS after a write returned %h, expected retry because the write released the held result",
+                     response));
+    ring_read(REG_PARITY_ERRORS, status);
+    if (status !== 32'd0)
+      fail($sformatf("PARITY_ERRORS %h before any fault", status));
+
+    // a read sent after an advance was answered done shows the advance, even when late repeats of the
+    // read before it launched that read again
+    ring_read_overrun(REG_STATUS, status);
+    base_epoch = int'(status[7:0]);
+    advance_epoch();
+    read_status(status);
+    if (int'(status[7:0]) != base_epoch + 1 && !status[9])
+      fail($sformatf("STATUS %h read after the advance from epoch %0d was done, expected the epoch stepped or the advance pending",
+                     status, base_epoch));
+    settle_epoch();
 
     // responses of other nodes pass unchanged, requests for them lose one hop
     frames.delete();
@@ -2111,7 +2207,19 @@ module pfc_tb;
     /*verilator unroll_disable*/
     for (int lane = 1; lane < 8; lane++)
       ring_write(REG_MATRIX_DATA + 12'(lane), word[32*lane +: 32]);
+
+    // a read-back sent after the commit was done shows the new row, even when late repeats launched it again
+    lane_address = REG_MATRIX_READ | 12'(2 << 3) | 12'($urandom_range(7));
+    expected_row = matrix_row(2);
+    ring_read_overrun(lane_address, data);
+    if (data !== expected_row[32*lane_address[2:0] +: 32])
+      fail($sformatf("MATRIX_READ %h before the commit returned %h, expected %h", lane_address, data,
+                     expected_row[32*lane_address[2:0] +: 32]));
     ring_write(REG_MATRIX_COMMIT, 32'd2);
+    ring_read(lane_address, data);
+    if (data !== word[32*lane_address[2:0] +: 32])
+      fail($sformatf("MATRIX_READ %h sent after the commit of row 2 was done returned %h, expected the committed %h",
+                     lane_address, data, word[32*lane_address[2:0] +: 32]));
     check_row(2);
 
     // a commit and an advance behind a busy handshake: both retry and the advance never overtakes
@@ -2416,6 +2524,76 @@ module pfc_tb;
   endtask
 
   // TAP AND MEMORY BIST
+  // fail, the map and done reach tck through one synchronizer per bit, so a capture that shows done must
+  // not find fail and the map still moving. From shortly before they load, clk runs at one status scan
+  // per period with its edges on falling tck edges, and the scans follow each other without a pause, so
+  // each capture shows the next clk cycle. The captures of the cycles before done must all hold the final
+  // fail and map. The last capture, the first to show done, is returned.
+  task automatic watch_mbist_done(input logic [NUM_MACROS-1:0] expected_map, output logic [63:0] data);
+    logic [MBIST_BITS-1:0] captures [$];
+    longint                capture_cycles [$];
+    logic [MBIST_BITS-2:0] expected;
+    int                    first;
+    int                    wrong;
+    int                    first_wrong;
+    bit                    more;
+    bit                    unused;
+    bit                    out_bit;
+
+    clk_tck_half = MBIST_SCAN_TCK / 2;
+    /*verilator unroll_disable*/
+    repeat (2) @(posedge clk);
+    tap_step(1'b1, 1'b0, unused);
+    more = 1;
+    while (more) begin
+      data = '0;
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      capture_cycles.push_back(cycle);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < MBIST_BITS; i++) begin
+        tap_step(i == MBIST_BITS - 1, 1'b0, out_bit);
+        data[i] = out_bit;
+      end
+      tap_step(1'b1, 1'b0, unused);
+      captures.push_back(data[MBIST_BITS - 1:0]);
+      more = data[MBIST_BITS - 1] !== 1'b1 && captures.size() < 2 * MBIST_WATCH_CYCLES;
+      tap_step(more, 1'b0, unused);
+    end
+    clk_tck_half = 0;
+
+    if (data[MBIST_BITS - 1] !== 1'b1) begin
+      fail($sformatf("MBIST never reported done in %0d captures", captures.size()));
+      return;
+    end
+    first = captures.size() - 1;
+    if (first < MBIST_STEADY_CYCLES) begin
+      fail($sformatf("MBIST done in capture %0d of the watch, fewer than %0d cycles after it began", first, MBIST_STEADY_CYCLES));
+      return;
+    end
+    expected = {expected_map != 0, expected_map};
+    wrong = 0;
+    first_wrong = 0;
+    /*verilator unroll_disable*/
+    for (int k = first - MBIST_STEADY_CYCLES; k < first; k++) begin
+      if (capture_cycles[k + 1] != capture_cycles[k] + 1) begin
+        fail($sformatf("MBIST status captures %0d clk cycles apart, expected one", capture_cycles[k + 1] - capture_cycles[k]));
+        return;
+      end
+      if (captures[k][MBIST_BITS - 2:0] !== expected) begin
+        if (wrong == 0)
+          first_wrong = k;
+        wrong++;
+      end
+    end
+    $display("MBIST status captured in each of the %0d clk cycles before done: %0d differ from the final fail and map",
+             MBIST_STEADY_CYCLES, wrong);
+    if (wrong != 0)
+      fail($sformatf("MBIST fail and map moved in the %0d clk cycles before done: %0d captures differ, the first %0d cycles before done with fail %b map %b, expected fail %b map %b",
+                     MBIST_STEADY_CYCLES, wrong, first - first_wrong, captures[first_wrong][NUM_MACROS],
+                     captures[first_wrong][NUM_MACROS - 1:0], expected_map != 0, expected_map));
+  endtask
+
   task automatic run_mbist(input logic [NUM_MACROS-1:0] expected_map, input bit ring_reset, output longint cycles);
     logic [63:0] data;
     logic [63:0] response;
@@ -2463,7 +2641,17 @@ module pfc_tb;
         fail($sformatf("STATUS read after ring_rst_n during MBIST returned status %0d", response[63:62]));
     end
 
+    // with a fault planted, the status is watched in every cycle up to done
     done = 0;
+    if (expected_map != 0) begin
+      while (cycle <= start + 20000)
+        @(posedge clk);
+      bist_closed = 0;
+      while (cycle < start + MBIST_RUN_CYCLES - MBIST_WATCH_CYCLES)
+        @(posedge clk);
+      watch_mbist_done(expected_map, data);
+      done = 1;
+    end
     while (!done) begin
       tap_idle(20);
       tap_dr(MBIST_BITS, '0, data);
@@ -2773,7 +2961,7 @@ module pfc_tb;
   // WATCHDOG
   initial begin
     real limit_ns;
-    limit_ns = 150000.0;
+    limit_ns = 300000.0;                          // tap_bist slows clk for its status watch
     #(limit_ns);
     fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
     $display("BENCH FAIL");
