@@ -198,7 +198,7 @@ with the list, so the list governs where the two differ.
      - ``scan_out[10]``
      - 1108
      - 3
-     - ``clk`` 3, ``ring_clk`` 167, ``tck`` 68, ``clk`` 870
+     - ``clk`` 6, ``ring_clk`` 167, ``tck`` 68, ``clk`` 867
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
