@@ -113,17 +113,20 @@ check-integration-figures:
 	exit $$status
 
 # The check must reject a stale figure in the committed file, a report item that it cannot
-# parse and a missing current file, as made by tests/cases/integration_figure_faults.py.
+# parse, a missing current file and a worst pin that is not the analysis's, as made by
+# tests/cases/integration_figure_faults.py.
 check-integration-figures-bad:
 	@scratch=$$(mktemp -d); faults=$$scratch/faults; status=0; \
 	python3 tests/cases/integration_figure_faults.py doc/integration_figures.rst $(FIGURE_RUN) $$faults > $$scratch/faults.log 2>&1 || { tail -n 20 $$scratch/faults.log; rm -rf $$scratch; exit 1; }; \
 	python3 scripts/integration_figures.py --run $(FIGURE_RUN) $(FIGURE_BUILD) --check $$faults/integration_figures.rst > $$scratch/stale.log 2>&1 && status=1; \
 	python3 scripts/integration_figures.py --run $$faults/run_report $(FIGURE_BUILD) --check doc/integration_figures.rst > $$scratch/report.log 2>&1 && status=1; \
 	python3 scripts/integration_figures.py --run $$faults/run_missing $(FIGURE_BUILD) --check doc/integration_figures.rst > $$scratch/missing.log 2>&1 && status=1; \
-	grep -h "^FAIL\|^[-+]  " $$scratch/stale.log $$scratch/report.log $$scratch/missing.log | cut -c1-160; \
+	python3 scripts/integration_figures.py --run $$faults/run_pin $(FIGURE_BUILD) --check doc/integration_figures.rst > $$scratch/pin.log 2>&1 && status=1; \
+	grep -h "^FAIL\|^[-+]  " $$scratch/stale.log $$scratch/report.log $$scratch/missing.log $$scratch/pin.log | cut -c1-160; \
 	grep -q -F -- "-     - 3.23% (22.6 mV)" $$scratch/stale.log || { echo "check-integration-figures-bad: not caught: stale figure"; status=1; }; \
 	grep -q -F "unparsed ir item drop/VSS" $$scratch/report.log || { echo "check-integration-figures-bad: not caught: report item"; status=1; }; \
 	grep -q -F "VSS.current.csv is missing or empty" $$scratch/missing.log || { echo "check-integration-figures-bad: not caught: missing file"; status=1; }; \
+	grep -q -F "is not that of the ir check" $$scratch/pin.log || { echo "check-integration-figures-bad: not caught: worst pin"; status=1; }; \
 	rm -rf $$scratch; \
 	test $$status -eq 0 || { echo "check-integration-figures-bad: a fault passed or failed for another reason"; exit 1; }; \
 	echo "check-integration-figures-bad: every fault caught"

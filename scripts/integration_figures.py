@@ -323,15 +323,21 @@ def drop_by_part(ir, net, supply, drop, geometry, ohms):
         for row in csv.DictReader(handle):
             try:
                 volts = float(row["Voltage"])
-                pins.append((row["Instance"], row["Layer"], round(float(row["X location"]), 4),
+                # The analysis escapes the brackets of instance names; the check's items do not.
+                instance = row["Instance"].replace("\\[", "[").replace("\\]", "]")
+                pins.append((instance, row["Layer"], round(float(row["X location"]), 4),
                              round(float(row["Y location"]), 4), supply - volts if net == "VDD" else volts))
             except (KeyError, TypeError, ValueError):
                 raise Failure(f"{ir}/{net}.voltage.csv: unparsed line {row}")
     if not pins:
         raise Failure(f"{ir}/{net}.voltage.csv has no pins")
-    worst = max(pins, key=lambda pin: pin[4])
-    if worst[0] != drop["pin"] or abs(worst[4] - drop["volts"]) > 5e-5:
-        raise Failure(f"the worst {net} pin of {ir} ({worst[0]}, {worst[4] * 1000:.2f} mV) is not that of the ir check")
+    # Pins that tie for the largest drop are equal here, so the one that the ir check names is taken.
+    largest = max(pin[4] for pin in pins)
+    tied = [pin for pin in pins if largest - pin[4] <= 5e-5]
+    named = [pin for pin in tied if pin[0] == drop["pin"]]
+    if not named or abs(named[0][4] - drop["volts"]) > 5e-5:
+        raise Failure(f"the worst {net} pin of {ir} ({tied[0][0]}, {largest * 1000:.2f} mV) is not that of the ir check")
+    worst = named[0]
 
     # PATH TO A FEED POINT
     sources = run_sources(ir, net, units)

@@ -46,7 +46,17 @@ def main():
     # MISSING CURRENT FILE
     linked_copy(run, target / "run_missing", leave_out=("ir",))
     linked_copy(run / "ir", target / "run_missing" / "ir", leave_out=("VSS.current.csv",))
-    print(f"integration_figure_faults: three faults in {target}")
+    # WORST PIN NOT THE ANALYSIS'S
+    # The VDD drop item names a pin that is not the worst of the voltage file.
+    linked_copy(run, target / "run_pin", leave_out=("report.json",))
+    report = json.loads((run / "report.json").read_text())
+    items = [item for item in report["checks"]["ir"]["items"] if item["name"] == "drop/VDD"]
+    if not items or " at " not in items[0]["text"]:
+        raise ValueError(f"{run}/report.json has no drop/VDD item with a pin")
+    head, tail = items[0]["text"].split(" at ", 1)
+    items[0]["text"] = head + " at not_the_worst_pin " + tail.split(" ", 1)[1]
+    (target / "run_pin" / "report.json").write_text(json.dumps(report))
+    print(f"integration_figure_faults: four faults in {target}")
 
 
 if __name__ == "__main__":
