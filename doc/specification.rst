@@ -755,7 +755,8 @@ A matrix read in every cycle together with two lookups per cycle is not
 reached. A stale hit holds a kept word for at least seven cycles, so a
 standing backlog of stale reads at the matrix fills the four kept words of a
 bank and stops its lookup grants. With seed 1 the run counts a lookup-copy
-read in 97.0% of the window's cycles at 1.957 lookups per cycle.
+read in at least 1,470 of the window's 1,500 cycles (98.0%) at 1.978 lookups
+per cycle (the sign-off bench run of ``runs/repair_readback.rst``).
 
 A macro's enable is asserted only in a cycle that reads or writes it. A block
 with no lookup or fill outstanding, the walker finished, no ring access in

@@ -252,3 +252,12 @@ macros.
      - 0 router markers; detailed route 1 h 19 min, peak 38.5 GB
      - SIGNOFF FAIL (28 passed; clocks, electrical), record 19 of 19, every own check passes; stitching 2.97%, utilization 52.74%
      - closure_1_1.rst, place_routability.rst
+   * - Repair build of ``281621b``: ring read-back, BIST status, capture clocking, scan_out strobe, peak workload
+     - Routed, filled GDS; views; two ``make signoff`` runs
+     - +13.0 ps (sign-off, SS)
+     - 0 ps
+     - +2.1 ps FF, +5.2 ps TT (sign-off); hold cells 2,636 at the tree, 31 in shift, 1,121 at global route (3,788)
+     - not read
+     - 0 router markers; detailed route 2 h 55 min beside other runs, peak 38.9 GB
+     - SIGNOFF PASS, 29 passed, every own check passes, at ``b24b6c0`` (first run at ``2a437b3``: FAIL on two pending rows and the views copy); power 99.45 mW on the new peak window
+     - repair_readback.rst

@@ -14,27 +14,23 @@ and no script joins the timing of several levels.
 
 ![Routed block: placed cells by unit and the ten SRAM macros by function](runs/pfc_routed.png)
 
-**Toward release 1.1** (not declared). The flow now places without the routability mode, aims the SRAM clock
-branches 120 ps ahead of their registers, charges chain hops between distant branches of the tree, and runs
-detailed route on jemalloc (`f560604`, `4d1710a`). A clean build of it (fresh clone, empty build folder, 12
-threads), with its views, chain list and layout picture committed at `8f4e087`, and `make release` on that
-build ended `SIGNOFF FAIL pfc (not signed off): 28 passed; failed: clocks, electrical` (record 19 of 19, setup
-+3.4 ps at SS, hold +2.1 ps at FF and +1.1 ps at TT, 0 router markers, power 90.63 mW, drop 1.38%). Every own check
-passed beside it (stitching 2.97%, utilization 52.74%, SLVT 0.21%, MBIST 23,758 cycles, throughput 1,981, chains,
-views, read-back). Release 1.1 is not declared, for these misses, each in `signoff/pending`
-(`runs/closure_1_1.rst`):
-- slew: 11 to 22 scan-enable pins over the 0.32 ns limit (worst 0.3396 ns at FF) behind one branch buffer that is
-  already at the fastest flavour, which the ECO stage's flavour swap cannot mend;
-- clock-pin slew: one register at 63.8 ps at TT against 60, 72 um from its leaf buffer;
-- hold cells: 3,259 against the aim of 3,000 (5,526 in 1.0.1; `runs/hold_cells_tree.rst`);
-- detailed-route memory: a peak of 38.5 GB against 36 (45.0 in 1.0.1), and the route took 13 min longer
-  (`runs/route_memory.rst`).
-
-The views in `views/`, the chain list (`doc/scan_chains.txt`) and the layout picture are now those of this build.
-The integration figures and drop map in `doc/` are still release 1.0.1's: their generator stops on this build's
-run (two pins tie for the worst VDD drop, and the one the ir check names reaches its feed point through M4, for
-which the generator has no strap data), so their comparison failed and make exited 2. Release 1.0.1's views are in
-its commit.
+**Current build** (no release declared since 1.0.1). This commit carries one repair, laid out once: the ring node
+releases a held read result when it takes a write, so that a read answered done never returns a value captured
+before an earlier write; memory BIST loads `fail` and the failing-macro map 253 cycles before `done` rises, so that
+a capture that shows `done` shows the final map; each capture pulses one clock, as the test protocol, the capture
+SDC and the crossing waiver's reason now say; the tester strobes `scan_out` 2 ns before the next shift edge, which
+the shift SDC's 8 ns output budget holds; and the peak-power window has a stale hit and a miss on both ports in
+every cycle of a sweep (`281621b`, `09d5670`, `6dd5fd8`, `c492ce0`). The testbench checks the first two, and both
+checks fail on the RTL before the mend. The block was built once from `281621b` (fresh clone, empty build folder, 12
+threads; database `927c440edf58`). `make signoff NUM_THREADS=12` on that build at `b24b6c0` ended
+`SIGNOFF PASS pfc: 29 passed; not applicable: frozen, antenna, levels, faults, record`, with every own check
+passing, the integration-figure comparison included, and make exited 0 after 2 h 27 min; that run wrote
+`runs/signoff.csv`. A first run on the same build, at `2a437b3`, had failed on two pending rows under which nothing
+failed any more, on models not yet copied into `views/`, and in the integration-figure generator
+(`runs/repair_readback.rst`). The build's views, chain list, layout picture, integration figures and drop map are
+committed (`4abe2bf`, `b24b6c0`). What it misses stands in `signoff/pending` (hold cells 3,788 against 3,000;
+detailed-route peak 38.9 GB against 36, and 2 h 55 min; CI 36.9 min against 20), and the peak window reads the
+lookup copy in 98% of its cycles, not in every cycle (see Open).
 
 **Release 1.0.1** is the design at commit `e77497c`. `make release` in a fresh clone of `4dd50df`, with an empty
 build folder and the pinned 12 threads, built the block from RTL to GDS and its views, and its run of
@@ -46,8 +42,8 @@ passing, the figure comparison included, and make exited 0
 (`runs/release_1_0_1.rst`). `make release` is `make signoff` with the release bars in place of recording, so the
 clean-checkout sign-off and the release run are one run on one build. Its databases equal those of
 the fourth clean build of `bef8e14` at every stage, detailed routing included (`runs/rebuild_fourth.rst`), and its
-abstract and models equal the committed ones. The figures below, the integration figures (`doc/integration_figures.rst`,
-`doc/drop_map.png`) and `runs/signoff.csv` come from that database (`8b0c3078fa72`).
+abstract and models equal those committed at `e77497c`. Release 1.0.1's views, integration figures and
+`runs/signoff.csv` are in that commit; those committed now are the current build's.
 
 What changed from release 1.0:
 - the flow repeats at its pinned thread count: no stage runs OpenROAD's mirroring, which visits nets in the order of
@@ -72,31 +68,32 @@ at SS (worst 0.3369 ns) and a slow model that differed from the committed one in
 
 ## Targets and measured results
 
-Release 1.0.1's figures come from its build (database `8b0c3078fa72`) and the sign-off and own checks of `make
-release` on it; release 1.0's from `runs/release_1_0.rst` and `runs/closure_third.rst`. The figures of the clean
-build of `8f4e087`, which is not signed off, stand beside them in `runs/closure_1_1.rst`.
+The current build's figures come from its database (`927c440edf58`) and the `make signoff` runs on it
+(`runs/repair_readback.rst`). Release 1.0.1's come from its build (database `8b0c3078fa72`) and the sign-off and own
+checks of `make release` on it; release 1.0's from `runs/release_1_0.rst` and `runs/closure_third.rst`. The figures
+of the clean build of `8f4e087`, which is not signed off, are in `runs/closure_1_1.rst`.
 
-| Target | Specification | Release 1.0.1 | Release 1.0 | Run |
-|---|---|---|---|---|
-| Core clock | 909 ps, 30 ps setup uncertainty, 5% OCV, all modes at SS and FF | routed and extracted: setup +5.2 ps at SS in func, capture and bist (+137.6 ps in shift); hold +2.1 ps at FF and +6.3 ps at TT in every mode | setup +3.0 ps at SS, hold +2.1 ps at FF | `signoff run` slack; `runs/rebuild_fourth.rst` |
-| Clock tree | clock-pin slew at most 60 ps at TT; port registers within 5% of the period of the mean | passes (44 of 44 items) | passes: 36.8 ps of slew, worst port register 36.8 ps from the mean against 45.45 ps | `signoff run` clocks |
-| Slew, capacitance, fanout | Liberty limits, 0.32 ns slew | no pin over a limit | no pin over a limit | `signoff run` electrical |
-| Throughput, sustained workload | at least 1,800 lookups per 1,000 cycles | 1,978 on the RTL, 1,981 on the final netlist | 1,978 and 1,981 | `+test=sustained`; `make check-throughput` |
-| Lookup latency without contention | within 12 cycles, stale hits included | hit and miss 8, stale hit 11 | the same | `+test=latency` |
-| Descriptor bus | exactly two cycles | two cycles | two cycles | every bench run, and gatesim on the final netlist |
-| Memory BIST | passes in under 50,000 cycles on the routed netlist | 23,758 cycles through the TAP on the final netlist | 23,758 | `make check-mbist` |
-| Scan | 16 chains within ten flops, ordered by placement | 1,108 or 1,109 flops per chain, 3 lockup latches; shift simulation passes all 16 chains (17,729 flops) | the same | `make check-scan`, `make check-scan-shift` |
-| Scan-stitch wire | at most 3% of routed wirelength | 2.93% (27,370 of 935,557 um) | 2.95% | `make check-scan` |
-| Outline and utilization | 2:1 die, long side north to south, 52%; die at most 61,500 um2 | die 175.068 x 350.19 um (61,307 um2, 2.0003:1), core 174.204 x 345.87 um; 53.10% | the same die; 53.19% | `make check-utilization` |
-| Hold cells | (16,007 three runs before release 1.0) | 4,154 after the tree, 38 in shift, 1,334 at global route (5,526) | 4,612, 41, 1,491 (6,144) | `runs/release_1_0_1.rst` |
-| SLVT share | at most 25% of cells | 541 of 91,471 cells (0.59%) | 545 of 92,052 (0.59%) | `make check-slvt` |
-| Size | about 50,000 placed cells, ten SRAM macros | 75,274 synthesized cells, 91,471 final cells (taps and fill not counted), ten macros | 75,274 and 92,052 | synthesis, `check-slvt` |
-| Power at peak | reported per macro (review finding DR-3) | 90.67 mW at TT on the `+test=peak` window | 90.76 mW | `signoff run` power |
-| Static IR drop | 2.4% per rail at peak power (3% at 1.25 times peak) | VDD 1.08% (7.5 mV), VSS 1.32% (9.2 mV) | VDD 1.11%, VSS 1.29% | `signoff run` ir; `doc/integration_figures.rst` |
-| Routing | no router marker, M2 to M7 only | 0 markers (934,582 um of wire, 1,028,845 vias); drc and lvs pass | 0 markers, 936,990 um | `signoff run` routing, drc, lvs |
-| Mutants | sign-off bar: 85% of 30 over all modules, 70% of 20 in control logic | passes | passes (29 of 30, 20 of 20) | `signoff run` mutants |
-| Coverage | sign-off bar: 90% of lines and branches | passes, and runs in CI (`make ci`) | passes | `signoff run` coverage |
-| Hand-off views | LEF, Liberty per corner, read back by the chip top | committed in `views/`, equal to the rebuilt ones; two instances placed and timed, 0 failures at both corners | the same | `signoff run` rebuilt, `make check-integration` |
+| Target | Specification | Current build | Release 1.0.1 | Release 1.0 | Run |
+|---|---|---|---|---|---|
+| Core clock | 909 ps, 30 ps setup uncertainty, 5% OCV, all modes at SS and FF | routed and extracted: setup +13.0 ps at SS in func, capture and bist (+122.3 ps in shift); hold +2.1 ps at FF, +5.2 ps at TT and +9.5 ps at SS in every mode | routed and extracted: setup +5.2 ps at SS in func, capture and bist (+137.6 ps in shift); hold +2.1 ps at FF and +6.3 ps at TT in every mode | setup +3.0 ps at SS, hold +2.1 ps at FF | `signoff run` slack; `runs/rebuild_fourth.rst` |
+| Clock tree | clock-pin slew at most 60 ps at TT; port registers within 5% of the period of the mean | passes: 45.2 ps of slew at TT, worst port register 32.6 ps from the mean | passes (44 of 44 items) | passes: 36.8 ps of slew, worst port register 36.8 ps from the mean against 45.45 ps | `signoff run` clocks |
+| Slew, capacitance, fanout | Liberty limits, 0.32 ns slew | no pin over a limit (worst slew 0.3198 ns at FF) | no pin over a limit | no pin over a limit | `signoff run` electrical |
+| Throughput, sustained workload | at least 1,800 lookups per 1,000 cycles | 1,978 on the RTL, 1,981 on the final netlist | 1,978 on the RTL, 1,981 on the final netlist | 1,978 and 1,981 | `+test=sustained`; `make check-throughput` |
+| Lookup latency without contention | within 12 cycles, stale hits included | hit and miss 8, stale hit 11 | hit and miss 8, stale hit 11 | the same | `+test=latency` |
+| Descriptor bus | exactly two cycles | two cycles | two cycles | two cycles | every bench run, and gatesim on the final netlist |
+| Memory BIST | passes in under 50,000 cycles on the routed netlist | 23,758 cycles through the TAP on the final netlist | 23,758 cycles through the TAP on the final netlist | 23,758 | `make check-mbist` |
+| Scan | 16 chains within ten flops, ordered by placement | 1,108 or 1,109 flops per chain, 3 lockup latches; shift simulation passes all 16 chains (17,729 flops) | 1,108 or 1,109 flops per chain, 3 lockup latches; shift simulation passes all 16 chains (17,729 flops) | the same | `make check-scan`, `make check-scan-shift` |
+| Scan-stitch wire | at most 3% of routed wirelength | 2.94% (27,993 of 953,247 um) | 2.93% (27,370 of 935,557 um) | 2.95% | `make check-scan` |
+| Outline and utilization | 2:1 die, long side north to south, 52%; die at most 61,500 um2 | the same die and core; 52.77% | die 175.068 x 350.19 um (61,307 um2, 2.0003:1), core 174.204 x 345.87 um; 53.10% | the same die; 53.19% | `make check-utilization` |
+| Hold cells | (16,007 three runs before release 1.0) | 2,636 after the tree, 31 in shift, 1,121 at global route (3,788) | 4,154 after the tree, 38 in shift, 1,334 at global route (5,526) | 4,612, 41, 1,491 (6,144) | `runs/release_1_0_1.rst` |
+| SLVT share | at most 25% of cells | 278 of 89,574 cells (0.31%) | 541 of 91,471 cells (0.59%) | 545 of 92,052 (0.59%) | `make check-slvt` |
+| Size | about 50,000 placed cells, ten SRAM macros | 75,075 synthesized cells, 89,574 final cells, ten macros | 75,274 synthesized cells, 91,471 final cells (taps and fill not counted), ten macros | 75,274 and 92,052 | synthesis, `check-slvt` |
+| Power at peak | reported per macro (review finding DR-3) | 99.45 mW at TT on the `+test=peak` window (both ports' stale hits and misses during a sweep) | 90.67 mW at TT on the `+test=peak` window | 90.76 mW | `signoff run` power |
+| Static IR drop | 2.4% per rail at peak power (3% at 1.25 times peak) | VDD 1.31% (9.2 mV), VSS 1.52% (10.6 mV) | VDD 1.08% (7.5 mV), VSS 1.32% (9.2 mV) | VDD 1.11%, VSS 1.29% | `signoff run` ir; `doc/integration_figures.rst` |
+| Routing | no router marker, M2 to M7 only | 0 markers (952,265 um of wire, 1,030,560 vias); drc and lvs pass | 0 markers (934,582 um of wire, 1,028,845 vias); drc and lvs pass | 0 markers, 936,990 um | `signoff run` routing, drc, lvs |
+| Mutants | sign-off bar: 85% of 30 over all modules, 70% of 20 in control logic | passes (survivor 23 set aside by the command's rule) | passes | passes (29 of 30, 20 of 20) | `signoff run` mutants |
+| Coverage | sign-off bar: 90% of lines and branches | passes | passes, and runs in CI (`make ci`) | passes | `signoff run` coverage |
+| Hand-off views | LEF, Liberty per corner, read back by the chip top | committed in `views/`, equal to the rebuilt ones; read-back 0 failures at both corners | committed in `views/`, equal to the rebuilt ones; two instances placed and timed, 0 failures at both corners | the same | `signoff run` rebuilt, `make check-integration` |
 
 Figures from the SRAMs rest on their abstracts and typical-only timing and power models (derated by 10%) and are
 estimates. The macro group of the power check is the Liberty power of the ten macros (32.3 mW in the run of
@@ -161,26 +158,43 @@ Closed:
   target and changed nothing the router needed (`runs/place_routability.rst`, with congestion maps of the placer and
   of global route from `scripts/congestion_dump.tcl` and `scripts/congestion_map.py`); the SRAM clock branches aim
   120 ps ahead of their registers and the chain order charges far hops (`runs/hold_cells_tree.rst`); detailed route
-  runs on jemalloc, which gives the same markers and returns each worker's memory (`runs/route_memory.rst`).
+  runs on jemalloc, which gives the same markers and returns each worker's memory (`runs/route_memory.rst`);
+- the ring read-back after a write: a taken write releases a held read result, the interface's response table and
+  master rules say so, and the testbench sends a read after a write's done and checks its result (`281621b`,
+  `09d5670`, `c492ce0`);
+- the BIST status crossing: `fail` and the map load 253 cycles before `done` rises and hold, and the testbench
+  checks, with a fault planted, that the status that the TAP synchronizes does not change in the 256 cycles before
+  `done` (`281621b`, `c492ce0`);
+- capture clocking: one clock pulses per capture; the test protocol, the capture SDC's comments and the crossing
+  waiver's reason state it, and the cross-domain paths keep their functional bound with their hold cut because the
+  launching clock does not pulse (`281621b`, `09d5670`);
+- the `scan_out` strobe: 2 ns before the next rising edge of the 10 ns shift clock, which the shift SDC's budget
+  (arrival within 8 ns) holds, in the test protocol and the integration notes (`09d5670`);
+- the peak-power window: both ports send a stale hit and a miss in every cycle during a sweep, and the run fails
+  unless the window reads the lookup copy in at least 95% of its cycles at 95% of two lookups per cycle, with the sweep
+  running and the bus toggling at 50% (`6dd5fd8`); power and drop at sign-off are taken from it;
+- this repair laid out once (database `927c440edf58`) and `make signoff` run on it with every own check
+  (`runs/repair_readback.rst`); the integration-figure generator reads that run's drop files (`b24b6c0`).
 
 Open:
-- release 1.1: the clean build of `8f4e087` fails sign-off on slew (scan-enable pins, up to 0.3396 ns against
-  0.32) and clock-pin slew (63.8 ps against 60 at one register); both are in `signoff/pending` with their causes
-  (`runs/closure_1_1.rst`). The ECO stage reports drivers left over the slew limit and goes on; it should fail;
-- hold cells: 3,259 on that build (2,421 at the tree, 22 in shift, 816 at global route) against the aim of 3,000,
-  from 5,526 in release 1.0.1. SRAM branches aimed 120 ps ahead took the write-data cells away and a charge on chain
-  hops between distant branches took a third of the chain-hop cells; global route still adds 644 cells on chain hops
-  (`runs/hold_cells_tree.rst`). A stronger charge (level 4) took 143 cells more in trials for 282 um of stitching,
-  against a share of 2.97% now;
-- detailed-route memory: 38.5 GB at its peak with jemalloc (45.0 GB in release 1.0.1) against 36, and the route took
-  1 h 19 min against 1 h 06 min. Global route and its repair leave 3.2 GB in the same process; a detailed route in a
-  process of its own peaked at 35.6 GB in a probe, so splitting the route stage is the next step
-  (`runs/route_memory.rst`);
-- CI time: `.ci/run` in a fresh clone of `8f4e087` took 28.2 min (1,692 s; partly beside a sign-off run) against
-  20; global placement is most of it, and its time is in its two timing-driven repair rounds, which run on about one
-  and a half cores, not in the routability passes that were dropped (`runs/closure_1_1.rst`);
-- the integration-figure generator stops on the new build's run (a tie for the worst VDD pin, and a path through
-  M4 without strap data), so `doc/integration_figures.rst` and `doc/drop_map.png` are still release 1.0.1's;
+- release 1.1 is not declared. The clean build of `8f4e087` failed sign-off on slew and clock-pin slew
+  (`runs/closure_1_1.rst`). The current build passes both (worst slew 0.3198 ns at FF, 45.2 ps of clock-pin slew),
+  on another netlist, with no mend of their causes; the ECO stage still reports drivers left over the slew limit
+  and goes on, where it should fail;
+- the peak window reads the lookup copy in 98.0% of its 1,500 cycles (1.978 lookups per cycle, seed 1), not in every
+  cycle as requirement 4 defines peak power: a stale hit holds a kept word for at least seven cycles, so a standing
+  backlog of stale reads stops a bank's grants now and then (specification, Power);
+- hold cells: 3,788 on the current build (2,636 at the tree, 31 in shift, 1,121 at global route) against the aim of
+  3,000; the clean build of `8f4e087` had 3,259 and release 1.0.1 5,526. The rise on the new netlist has not been
+  analysed; earlier attempts are in `runs/hold_cells_tree.rst`;
+- detailed-route memory and time: 38.9 GB at its peak with jemalloc against 36, and 2 h 55 min against 1 h 06 min,
+  run beside bench, mutation and gate-level runs; a detailed route in a process of its own peaked at 35.6 GB in a
+  probe, so splitting the route stage is the next step (`runs/route_memory.rst`);
+- CI time: `.ci/run` took 36.9 min (2,215 s) on the CI of `2a437b3` against 20; global placement is most of it, and
+  its time is in its two timing-driven repair rounds, which run on about one and a half cores
+  (`runs/closure_1_1.rst`);
+- `make -q` judges `doc/scan_chains.txt` by its date, so in a fresh clone the committed list counts as current and
+  is written again only once removed;
 - a weakness of the port budgets: with both corners loaded the flow refers them to another register than
   sign-off's one-corner sessions pick, and corrects only for the two registers' mean latencies. Their early
   latencies can still differ: by 0.8 ps at FF on the third build's final database (`runs/input_hold_reference.rst`),
