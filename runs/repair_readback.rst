@@ -353,6 +353,14 @@ A stale hit holds a kept word for at least seven cycles, so a standing
 backlog of stale reads fills a bank's four kept words and stops its lookup
 grants for a cycle now and then (specification, Power). This miss is open.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of ``3dd7725``, with an empty HOME and nothing
+else running, ended ``4 passed, 0 failed`` in 35 min 12 s (2,112 s): the
+function checks 457 s beside the place step (synthesis and global placement,
+1,941 s), then the flow's checks 98 s and the early check 171 s.
+
 Weaknesses
 ----------
 

@@ -29,7 +29,7 @@ passing, the integration-figure comparison included, and make exited 0 after 2 h
 failed any more, on models not yet copied into `views/`, and in the integration-figure generator
 (`runs/repair_readback.rst`). The build's views, chain list, layout picture, integration figures and drop map are
 committed (`4abe2bf`, `b24b6c0`). What it misses stands in `signoff/pending` (hold cells 3,788 against 3,000;
-detailed-route peak 38.9 GB against 36, and 2 h 55 min; CI 36.9 min against 20), and the peak window reads the
+detailed-route peak 38.9 GB against 36, and 2 h 55 min; CI 35.2 min against 20), and the peak window reads the
 lookup copy in 98% of its cycles, not in every cycle (see Open).
 
 **Release 1.0.1** is the design at commit `e77497c`. `make release` in a fresh clone of `4dd50df`, with an empty
@@ -190,9 +190,9 @@ Open:
 - detailed-route memory and time: 38.9 GB at its peak with jemalloc against 36, and 2 h 55 min against 1 h 06 min,
   run beside bench, mutation and gate-level runs; a detailed route in a process of its own peaked at 35.6 GB in a
   probe, so splitting the route stage is the next step (`runs/route_memory.rst`);
-- CI time: `.ci/run` took 36.9 min (2,215 s) on the CI of `2a437b3` against 20; global placement is most of it, and
-  its time is in its two timing-driven repair rounds, which run on about one and a half cores
-  (`runs/closure_1_1.rst`);
+- CI time: `.ci/run` in a fresh clone of `3dd7725` with an empty HOME took 35.2 min (2,112 s) against 20, and the
+  CI of `2a437b3` 36.9 min; its place step (synthesis and global placement) took 1,941 s, and global placement's
+  time is in its two timing-driven repair rounds, which run on about one and a half cores (`runs/closure_1_1.rst`);
 - `make -q` judges `doc/scan_chains.txt` by its date, so in a fresh clone the committed list counts as current and
   is written again only once removed;
 - a weakness of the port budgets: with both corners loaded the flow refers them to another register than
